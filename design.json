@@ -3,6 +3,7 @@
   "files": [
     "rtl/ddc_clock_gate.sv",
     "rtl/ddc_reset_sync.sv",
+    "rtl/ddc_reset_stage.sv",
     "rtl/ddc_bit_sync.sv",
     "rtl/ddc_regfile_128x64.sv",
     "rtl/ddc_ram_256x64.sv",

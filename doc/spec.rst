@@ -231,10 +231,12 @@ into bank (n mod 2). Each coefficient write names its target bank
 does not use, and the tile asserts this rule in every simulation. The fetch
 makes 32 reads in each 70-beat row (four words for each of eight tiles).
 
-The bank select and the stage valids each drive several hundred flip-flops.
-Their registers are cloned after placement, from placed timing, by a scripted
-step that groups the loads by location. The clones and the drivers they split
-are listed in the hand-off.
+The bank select drives the coefficient multiplexers of every tap, about 550
+loads. Each stage valid drives only its stage's clock gate and the next valid,
+because the stage registers are gated. Registers with more than 32 loads, or
+with less than 50 ps of placed slack at a load, are cloned after placement by
+a scripted step that splits the loads by location into groups of at most 32.
+The clones and the drivers they split are listed in the hand-off.
 
 4.4 Per-Swath Settings
 ----------------------
@@ -377,7 +379,9 @@ only use of ``test_mode``.
 
 The synchronised compute reset reaches every unit of the top, and the tiles'
 ``rst_n``, one register later, so that its tree crosses the die in a cycle of
-its own. ``db_ready``, ``cap_ready`` and ``defect_valid`` are also ANDed with the
+its own. The west strip, the east strip and each tile have their own copy of
+that register (``ddc_reset_stage``), placed beside the logic that it resets,
+and all copies release in the same cycle. ``db_ready``, ``cap_ready`` and ``defect_valid`` are also ANDed with the
 synchroniser's output, so all three are low from the third ``clk`` edge after
 ``rst_n`` falls until after it rises.
 

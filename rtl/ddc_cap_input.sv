@@ -34,7 +34,10 @@ module ddc_cap_input (
     logic [79:0] input_data;
     logic        input_swath_start;
 
-    assign cap_ready = ready & rst_n;
+    // The top holds the port's ready low from the first cycle of reset, one
+    // cycle before this unit sees it. A beat seen in that cycle was never
+    // accepted, and the reset clears it at the next edge.
+    assign cap_ready = ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

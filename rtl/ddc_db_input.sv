@@ -61,7 +61,10 @@ module ddc_db_input (
     logic        input_swath_start;
     logic [2:0]  input_zone;
 
-    assign db_ready = ready & rst_n;
+    // The top holds the port's ready low from the first cycle of reset, one
+    // cycle before this unit sees it. A beat seen in that cycle was never
+    // accepted, and the reset clears it at the next edge.
+    assign db_ready = ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

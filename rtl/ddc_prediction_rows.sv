@@ -70,7 +70,6 @@ module ddc_prediction_rows (
     assign beat_column = first_swath_start ? 7'd0 : column;
     assign result      = first_valid & ~first_swath_start & (row >= 13'd6) & (row <= last_row)
                        & (column >= 7'd6);
-    assign queue_read  = result;
 
     logic position_clock;
 
@@ -95,6 +94,34 @@ module ddc_prediction_rows (
             end
         end
     end
+
+    // Queue read
+    // The captured queue lies far from these counters, so its read is taken
+    // from a register, loaded one beat early from the incoming prediction and
+    // the counters' next values
+    logic [12:0] next_row;
+    logic [6:0]  next_column;
+    logic [12:0] next_last_row;
+    logic        early_result;
+
+    assign next_row      = ~first_valid ? row
+                         : beat_column == 7'd69 ? beat_row + 13'd1 : beat_row;
+    assign next_column   = ~first_valid ? column
+                         : beat_column == 7'd69 ? 7'd0 : beat_column + 7'd1;
+    assign next_last_row = first_valid & first_swath_start ? {1'b0, active_height} + 13'd5 : last_row;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            early_result <= 1'b0;
+        end else begin
+            early_result <= pred_valid & ~pred_swath_start & (next_row >= 13'd6)
+                          & (next_row <= next_last_row) & (next_column >= 7'd6);
+        end
+    end
+
+    assign queue_read = early_result;
+
+    early_read : assert property (@(posedge clk) !rst_n || queue_read == result);
 
     // ------------------------------------------------------------------------
     // Row memories
@@ -178,7 +205,6 @@ module ddc_prediction_rows (
     // Lane columns
     // ------------------------------------------------------------------------
 
-    logic [6:0] lane_address;
     logic       lane_clock;
 
     always_ff @(posedge clk) begin
@@ -206,22 +232,39 @@ module ddc_prediction_rows (
     // Lane column of strip s: P(n-2) in bits [36s+11:36s], P(n-3) above it,
     // P(n-4) in bits [36s+35:36s+24]
     always_ff @(posedge lane_clock) begin
-        lane_address <= second_column;
         for (int s = 0; s < 8; s++) begin
             lane_column[36*s +: 12]      <= second_data[12*s +: 12];
             lane_column[36*s + 12 +: 24] <= rows_read[24*s +: 24];
         end
     end
 
+    // Row write data
+    // The write copy has its own gate, so synthesis keeps it apart from the
+    // lane columns and it can be placed at the row memories
+    logic [191:0] write_data;
+    logic [6:0]   write_column;
+    logic         write_clock;
+
+    ddc_clock_gate u_write_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (second_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+        write_column <= second_column;
+        for (int s = 0; s < 8; s++) begin
+            write_data[24*s +: 12]      <= second_data[12*s +: 12];
+            write_data[24*s + 12 +: 12] <= rows_read[24*s +: 12];
+        end
+    end
+
     // Written two cycles after the read of the same address, when the read
     // port has moved on to a later column
     assign write_enable  = lane_valid;
-    assign write_address = lane_address;
-
-    always_comb begin
-        for (int s = 0; s < 8; s++) begin
-            rows_write[24*s +: 24] = lane_column[36*s +: 24];
-        end
-    end
+    assign write_address = write_column;
+    assign rows_write    = write_data;
 
 endmodule

@@ -52,14 +52,54 @@ module ddc_top (
         .reset_out_n (compute_rst_n)
     );
 
-    // The synchronised reset reaches every unit one register later, so that
-    // its tree spans the die in a cycle of its own. The port readies and
-    // defect_valid also take the synchroniser's output, so they still drop
-    // in the first cycle of a reset.
-    logic unit_rst_n;
+    // defect_valid leaves on the east edge, far from the synchroniser above,
+    // so it is gated by a second synchroniser of rst_n beside the output
+    logic output_rst_n;
 
-    always_ff @(posedge clk) begin
-        unit_rst_n <= compute_rst_n;
+    ddc_reset_sync u_output_reset_sync (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .reset_in_n  (rst_n),
+        .reset_out_n (output_rst_n)
+    );
+
+    // The synchronised reset reaches every unit one register later, so that
+    // its tree spans the die in a cycle of its own. The west strip, the east
+    // strip, each lane and each tile have a register of their own, placed
+    // beside what they reset, and all of them release in the same cycle. The
+    // port readies also take the synchroniser's output, and defect_valid its
+    // twin's, so they still drop in the first cycle of a reset.
+    logic       unit_rst_n;
+    logic       east_rst_n;
+    logic [7:0] lane_rst_n;
+    logic [7:0] tile_rst_n;
+
+    ddc_reset_stage u_west_reset (
+        .clk         (clk),
+        .reset_in_n  (compute_rst_n),
+        .reset_out_n (unit_rst_n)
+    );
+
+    ddc_reset_stage u_east_reset (
+        .clk         (clk),
+        .reset_in_n  (compute_rst_n),
+        .reset_out_n (east_rst_n)
+    );
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane_reset
+        ddc_reset_stage u_lane_reset (
+            .clk         (clk),
+            .reset_in_n  (compute_rst_n),
+            .reset_out_n (lane_rst_n[lane])
+        );
+    end
+
+    for (genvar tile = 0; tile < 8; tile++) begin : g_tile_reset
+        ddc_reset_stage u_tile_reset (
+            .clk         (clk),
+            .reset_in_n  (compute_rst_n),
+            .reset_out_n (tile_rst_n[tile])
+        );
     end
 
     logic db_ready_unit;
@@ -69,7 +109,7 @@ module ddc_top (
 
     assign db_ready     = db_ready_unit & compute_rst_n;
     assign cap_ready    = cap_ready_unit & compute_rst_n;
-    assign defect_valid = defect_valid_unit & compute_rst_n;
+    assign defect_valid = defect_valid_unit & output_rst_n;
 
     // The top's own chains are stitched after synthesis
     assign scan_out[35:32] = 4'b0000;
@@ -357,7 +397,7 @@ module ddc_top (
 
     ddc_tile u_tile_0 (
         .clk              (clk),
-        .rst_n            (unit_rst_n),
+        .rst_n            (tile_rst_n[0]),
         .col_valid        (col_valid),
         .col_row_start    (col_row_start),
         .col_swath_start  (col_swath_start),
@@ -378,7 +418,7 @@ module ddc_top (
 
     ddc_tile u_tile_1 (
         .clk              (clk),
-        .rst_n            (unit_rst_n),
+        .rst_n            (tile_rst_n[1]),
         .col_valid        (col_valid),
         .col_row_start    (col_row_start),
         .col_swath_start  (col_swath_start),
@@ -399,7 +439,7 @@ module ddc_top (
 
     ddc_tile u_tile_2 (
         .clk              (clk),
-        .rst_n            (unit_rst_n),
+        .rst_n            (tile_rst_n[2]),
         .col_valid        (col_valid),
         .col_row_start    (col_row_start),
         .col_swath_start  (col_swath_start),
@@ -420,7 +460,7 @@ module ddc_top (
 
     ddc_tile u_tile_3 (
         .clk              (clk),
-        .rst_n            (unit_rst_n),
+        .rst_n            (tile_rst_n[3]),
         .col_valid        (col_valid),
         .col_row_start    (col_row_start),
         .col_swath_start  (col_swath_start),
@@ -441,7 +481,7 @@ module ddc_top (
 
     ddc_tile u_tile_4 (
         .clk              (clk),
-        .rst_n            (unit_rst_n),
+        .rst_n            (tile_rst_n[4]),
         .col_valid        (col_valid),
         .col_row_start    (col_row_start),
         .col_swath_start  (col_swath_start),
@@ -462,7 +502,7 @@ module ddc_top (
 
     ddc_tile u_tile_5 (
         .clk              (clk),
-        .rst_n            (unit_rst_n),
+        .rst_n            (tile_rst_n[5]),
         .col_valid        (col_valid),
         .col_row_start    (col_row_start),
         .col_swath_start  (col_swath_start),
@@ -483,7 +523,7 @@ module ddc_top (
 
     ddc_tile u_tile_6 (
         .clk              (clk),
-        .rst_n            (unit_rst_n),
+        .rst_n            (tile_rst_n[6]),
         .col_valid        (col_valid),
         .col_row_start    (col_row_start),
         .col_swath_start  (col_swath_start),
@@ -504,7 +544,7 @@ module ddc_top (
 
     ddc_tile u_tile_7 (
         .clk              (clk),
-        .rst_n            (unit_rst_n),
+        .rst_n            (tile_rst_n[7]),
         .col_valid        (col_valid),
         .col_row_start    (col_row_start),
         .col_swath_start  (col_swath_start),
@@ -537,7 +577,7 @@ module ddc_top (
 
     ddc_prediction_rows u_prediction_rows (
         .clk              (clk),
-        .rst_n            (unit_rst_n),
+        .rst_n            (east_rst_n),
         .scan_enable      (scan_enable),
         .pred_valid       (pred_valid[0]),
         .pred_swath_start (pred_swath_start[0]),
@@ -553,7 +593,7 @@ module ddc_top (
 
     ddc_captured_queue u_captured_queue (
         .clk         (clk),
-        .rst_n       (unit_rst_n),
+        .rst_n       (east_rst_n),
         .scan_enable (scan_enable),
         .write       (queue_write),
         .write_data  (queue_data),
@@ -569,7 +609,7 @@ module ddc_top (
 
     ddc_lane u_lane_0 (
         .clk            (clk),
-        .rst_n          (unit_rst_n),
+        .rst_n          (lane_rst_n[0]),
         .scan_enable    (scan_enable),
         .column_valid   (lane_valid),
         .column         (lane_column[35:0]),
@@ -583,7 +623,7 @@ module ddc_top (
 
     ddc_lane u_lane_1 (
         .clk            (clk),
-        .rst_n          (unit_rst_n),
+        .rst_n          (lane_rst_n[1]),
         .scan_enable    (scan_enable),
         .column_valid   (lane_valid),
         .column         (lane_column[71:36]),
@@ -597,7 +637,7 @@ module ddc_top (
 
     ddc_lane u_lane_2 (
         .clk            (clk),
-        .rst_n          (unit_rst_n),
+        .rst_n          (lane_rst_n[2]),
         .scan_enable    (scan_enable),
         .column_valid   (lane_valid),
         .column         (lane_column[107:72]),
@@ -611,7 +651,7 @@ module ddc_top (
 
     ddc_lane u_lane_3 (
         .clk            (clk),
-        .rst_n          (unit_rst_n),
+        .rst_n          (lane_rst_n[3]),
         .scan_enable    (scan_enable),
         .column_valid   (lane_valid),
         .column         (lane_column[143:108]),
@@ -625,7 +665,7 @@ module ddc_top (
 
     ddc_lane u_lane_4 (
         .clk            (clk),
-        .rst_n          (unit_rst_n),
+        .rst_n          (lane_rst_n[4]),
         .scan_enable    (scan_enable),
         .column_valid   (lane_valid),
         .column         (lane_column[179:144]),
@@ -639,7 +679,7 @@ module ddc_top (
 
     ddc_lane u_lane_5 (
         .clk            (clk),
-        .rst_n          (unit_rst_n),
+        .rst_n          (lane_rst_n[5]),
         .scan_enable    (scan_enable),
         .column_valid   (lane_valid),
         .column         (lane_column[215:180]),
@@ -653,7 +693,7 @@ module ddc_top (
 
     ddc_lane u_lane_6 (
         .clk            (clk),
-        .rst_n          (unit_rst_n),
+        .rst_n          (lane_rst_n[6]),
         .scan_enable    (scan_enable),
         .column_valid   (lane_valid),
         .column         (lane_column[251:216]),
@@ -667,7 +707,7 @@ module ddc_top (
 
     ddc_lane u_lane_7 (
         .clk            (clk),
-        .rst_n          (unit_rst_n),
+        .rst_n          (lane_rst_n[7]),
         .scan_enable    (scan_enable),
         .column_valid   (lane_valid),
         .column         (lane_column[287:252]),
@@ -685,7 +725,7 @@ module ddc_top (
 
     ddc_output_stage u_output (
         .clk                (clk),
-        .rst_n              (unit_rst_n),
+        .rst_n              (east_rst_n),
         .scan_enable        (scan_enable),
         .lane_result        (lane_result),
         .lane_row_start     (lane_row_start),
