@@ -10,11 +10,15 @@ include flow/common/flow.mk
 # Checks
 # ==============================================================================
 
-.PHONY: ci model-test vectors check-floorplan check-vt
+.PHONY: ci signoff model-test vectors check-floorplan check-vt
 
 # Every landing: both levels' function checks and the tile through global placement
 ci:
 	bash scripts/ci.sh
+
+# Both levels from the checkout to GDS, sign-off and the own checks; hours
+signoff:
+	bash scripts/signoff.sh
 
 model-test:
 	python3 model/test_model.py
@@ -23,19 +27,51 @@ model-test:
 vectors:
 	python3 model/make_vectors.py
 
+# Both on the final databases; STAGE_ODB=detail_place judges the placed ones
+STAGE_ODB ?= final
+
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py ddc_tile build/ddc_tile/detail_place.odb
-	openroad -python -exit scripts/check_floorplan.py ddc_top build/ddc_top/detail_place.odb
+	openroad -python -exit scripts/check_floorplan.py ddc_tile build/ddc_tile/$(STAGE_ODB).odb
+	openroad -python -exit scripts/check_floorplan.py ddc_top build/ddc_top/$(STAGE_ODB).odb
 
 check-vt:
-	openroad -python -exit scripts/check_vt_share.py build/ddc_tile/detail_place.odb 28
-	openroad -python -exit scripts/check_vt_share.py build/ddc_top/detail_place.odb 28
+	openroad -python -exit scripts/check_vt_share.py build/ddc_tile/$(STAGE_ODB).odb 28
+	openroad -python -exit scripts/check_vt_share.py build/ddc_top/$(STAGE_ODB).odb 28
+
+.PHONY: scan-flush scan-flush-bad
+
+# Scan shift flush of every chain, on the routed netlists. A placed netlist
+# serves as well: TILE_NETLIST=build/scan_flush/ddc_tile.v writes and uses the
+# tile's from its placed database.
+SCAN_FLUSH   := build/scan_flush
+TILE_NETLIST ?= build/ddc_tile/final.v
+TOP_NETLIST  ?= build/ddc_top/final.v
+
+$(SCAN_FLUSH)/%.v: build/%/detail_place.odb
+	mkdir -p $(SCAN_FLUSH)
+	NETLIST_DB=$< NETLIST_FILE=$@ taskset -c $(CPUS) openroad -exit -no_init scripts/write_netlist.tcl
+
+scan-flush: $(TILE_NETLIST) $(TOP_NETLIST)
+	taskset -c $(CPUS) python3 scripts/scan_flush.py ddc_tile $(TILE_NETLIST) --out $(SCAN_FLUSH)/ddc_tile --jobs $(NUM_CORES)
+	taskset -c $(CPUS) python3 scripts/scan_flush.py ddc_top $(TOP_NETLIST) $(TILE_NETLIST) --out $(SCAN_FLUSH)/ddc_top --jobs $(NUM_CORES)
+
+scan-flush-bad: $(TILE_NETLIST)
+	taskset -c $(CPUS) bash scripts/scan_flush_bad.sh ddc_tile $(SCAN_FLUSH)/bad_tile $(TILE_NETLIST)
+
+.PHONY: reset-x
+
+# Four-state reset simulation of both levels, then the same check on RTL with one reset removed
+reset-x:
+	taskset -c $(CPUS) bash scripts/reset_x.sh ddc_tile
+	taskset -c $(CPUS) bash scripts/reset_x.sh ddc_top
+	taskset -c $(CPUS) bash scripts/reset_x_bad.sh
 
 .PHONY: stage-slack cell-breakdown pictures
 
 # Per-stage setup slack of the tile, the hand-off's per-stage slack report
 stage-slack:
-	STAGE_DB=build/ddc_tile/detail_place.odb STAGE_REPORT=build/ddc_tile/reports/stage_slack.txt \
+	STAGE_DB=build/ddc_tile/final.odb STAGE_ROUTED=1 STAGE_SPEF=build/ddc_tile/final.spef \
+	    STAGE_REPORT=build/ddc_tile/reports/stage_slack.txt \
 	    openroad -exit -no_init scripts/stage_slack.tcl
 
 cell-breakdown:

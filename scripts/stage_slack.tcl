@@ -50,8 +50,15 @@ if {[[ord::get_db_block] getName] ne "ddc_tile"} {
     fail "$database holds [[ord::get_db_block] getName], not ddc_tile"
 }
 
+# A routed tile has its clock tree, whose latencies the port budgets follow
 set ::env(SDC_MODE) func
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $project/flow/ddc_tile/ddc_tile.sdc
+if {$routed} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -3,7 +3,8 @@ design = "designs/ddc_tile.json"
 
 [files]
 synth = "build/ddc_tile/synth.v"
-odb = "build/ddc_tile/detail_place.odb"
+odb = "build/ddc_tile/final.odb"
+gds = "build/ddc_tile/final.gds"
 
 # Budgets against the top registers around the tile, derived in the SDC
 [[timing.port]]

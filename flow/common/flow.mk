@@ -32,6 +32,7 @@ ORFS = MAKEFLAGS= taskset -c $(CPUS) make -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 STAGE = $(PROJECT)/flow/common/stage.sh
+GDS   = $(PROJECT)/flow/common/gds.sh
 
 OPENROAD = taskset -c $(CPUS) openroad -exit -no_init -threads $(NUM_CORES)
 
@@ -60,7 +61,7 @@ export TOP_RTL
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(PROJECT)/flow/ddc_top/config.mk
 
 .PHONY: synth floorplan place tile-synth tile-floorplan tile-place top-synth top-floorplan top-place \
-        tile-abstract ci-place
+        tile-abstract ci-place tile-cts tile-route tile-gds top-cts top-route top-gds top-abstract route
 
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
@@ -91,14 +92,59 @@ tile-place: tile-global-place
 	@$(call run_stage,ddc_tile,detail_place,stitch)
 	@$(call run_stage,ddc_tile,report,detail_place)
 
-ABSTRACT_TCL = $(PROJECT)/flow/ddc_tile/abstract.tcl
+# Hold is repaired at the fast corner beside setup at the slow one
+tile-cts: tile-place
+	@$(call run_stage,ddc_tile,clone,detail_place)
+	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_tile,cts,clone)
 
-tile-abstract: tile-place
-	@LEVEL=ddc_tile PREVIOUS=detail_place $(STAGE) ddc_tile abstract detail_place \
+tile-route: tile-cts
+	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_tile,global_route,cts)
+	@$(call run_stage,ddc_tile,detail_route,global_route)
+	@$(call run_stage,ddc_tile,final,detail_route)
+
+tile-gds: tile-route
+	@LEVEL=ddc_tile $(STAGE) ddc_tile gds final "$(GDS) ddc_tile" -- $(GDS)
+	@FLOW_CORNERS="slow fast" LEVEL=ddc_tile PREVIOUS=final $(STAGE) ddc_tile report_final final \
+	    "$(OPENROAD) $(PROJECT)/flow/common/report.tcl" \
+	    -- $(PROJECT)/flow/common/report.tcl $(COMMON_TCL) $(PROJECT)/flow/ddc_tile/ddc_tile.sdc
+
+ABSTRACT_TCL = $(PROJECT)/flow/common/abstract.tcl
+
+# The top reads the routed tile's views. TILE_VIEW=detail_place gives views
+# of the placed tile, so the top can be placed before the tile is routed.
+TILE_VIEW ?= final
+
+tile-abstract: $(if $(filter final,$(TILE_VIEW)),tile-route,tile-place)
+	@LEVEL=ddc_tile PREVIOUS=$(TILE_VIEW) $(STAGE) ddc_tile abstract $(TILE_VIEW) \
 	    "FLOW_CORNERS=slow $(OPENROAD) $(ABSTRACT_TCL) && \
 	     FLOW_CORNERS=typical $(OPENROAD) $(ABSTRACT_TCL) && \
 	     FLOW_CORNERS=fast $(OPENROAD) $(ABSTRACT_TCL)" \
 	    -- $(ABSTRACT_TCL) $(COMMON_TCL) $(PROJECT)/flow/ddc_tile/ddc_tile.sdc
+
+top-abstract: top-gds
+	@LEVEL=ddc_top PREVIOUS=final $(STAGE) ddc_top abstract final \
+	    "FLOW_CORNERS=slow $(OPENROAD) $(ABSTRACT_TCL) && \
+	     FLOW_CORNERS=typical $(OPENROAD) $(ABSTRACT_TCL) && \
+	     FLOW_CORNERS=fast $(OPENROAD) $(ABSTRACT_TCL)" \
+	    -- $(ABSTRACT_TCL) $(COMMON_TCL) $(PROJECT)/flow/ddc_top/ddc_top.sdc $(BUILD)/ddc_tile/abstract.key
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels
+VIEWS := $(BUILD)/views
+
+.PHONY: views
+views: tile-gds tile-abstract top-abstract
+	@for level in ddc_tile ddc_top; do \
+	    mkdir -p $(VIEWS)/$$level && \
+	    cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/$$level.lef \
+	       $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_typical.lib \
+	       $(BUILD)/$$level/$${level}_fast.lib $(BUILD)/$$level/final.v \
+	       $(BUILD)/$$level/final.spef $(PROJECT)/flow/$$level/$$level.sdc $(VIEWS)/$$level/ || exit 1; \
+	done
+	@echo "Views in $(VIEWS)"
 
 # Continuous integration stops at global placement of the tile, and fails on
 # an unconstrained endpoint, an SDC name that matches nothing, a loose macro
@@ -134,3 +180,20 @@ top-place: top-floorplan
 	@$(call run_stage,ddc_top,stitch,global_place)
 	@$(call run_stage,ddc_top,detail_place,stitch)
 	@$(call run_stage,ddc_top,report,detail_place)
+
+top-cts: top-place
+	@$(call run_stage,ddc_top,clone,detail_place)
+	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,cts,clone)
+
+top-route: top-cts
+	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,global_route,cts)
+	@$(call run_stage,ddc_top,detail_route,global_route)
+	@$(call run_stage,ddc_top,final,detail_route)
+
+top-gds: top-route tile-gds
+	@LEVEL=ddc_top $(STAGE) ddc_top gds final "$(GDS) ddc_top" -- $(GDS) $(BUILD)/ddc_tile/gds.key
+	@FLOW_CORNERS="slow fast" LEVEL=ddc_top PREVIOUS=final $(STAGE) ddc_top report_final final \
+	    "$(OPENROAD) $(PROJECT)/flow/common/report.tcl" \
+	    -- $(PROJECT)/flow/common/report.tcl $(COMMON_TCL) $(PROJECT)/flow/ddc_top/ddc_top.sdc
+
+route: tile-gds top-gds

@@ -22,6 +22,7 @@ if {$level eq "ddc_top"} {
     set middle [lindex [lsort -real -decreasing -index 0 [lmap blockage [$block getBlockages] {
         list [[$blockage getBBox] getDX] [$blockage getBBox]}]] 0 1]
     set bus_nets 0
+    set bus_drivers {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
             continue
@@ -48,10 +49,36 @@ if {$level eq "ddc_top"} {
         }
         if {$tile || ($west && $east)} {
             $net setDoNotTouch 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend bus_drivers [$iterm getInst]
+                }
+            }
             incr bus_nets
         }
     }
     puts "Unrepeated tile bus and strip-to-strip nets: $bus_nets"
+
+    # An unrepeated net can take no buffer, and repair leaves its driver as
+    # placement sized it, so every buffer, inverter or register that drives
+    # one is made strong enough for about 250 um of wire here
+    set db [ord::get_db]
+    set strong {BUFx[0-9a-z]+ BUFx12f INVx[0-9a-z]+ INVx8 SDFHx[0-9] SDFHx4}
+    set resized 0
+    foreach inst [lsort -unique $bus_drivers] {
+        set name [[$inst getMaster] getName]
+        foreach {pattern replacement} $strong {
+            if {[regsub "^${pattern}_" $name "${replacement}_" strong_name]} {
+                set master [$db findMaster $strong_name]
+                if {$master ne "NULL" && $strong_name ne $name} {
+                    $inst swapMaster $master
+                    incr resized
+                }
+                break
+            }
+        }
+    }
+    puts "Drivers of unrepeated nets made strong: $resized"
 }
 
 estimate_parasitics -placement
@@ -69,7 +96,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-repair_timing -setup -setup_margin 0 -max_passes 200 -skip_pin_swap
+repair_timing -setup -setup_margin 0 -max_passes 200 {*}$repair_options
 settle_strip_cells
 detailed_placement -max_displacement {2000 200}
 

@@ -9,7 +9,11 @@ set stage  [expr {[info exists ::env(REPORT_OF)] ? $::env(REPORT_OF) : $::env(PR
 set report $folder/reports/$stage
 file mkdir $report
 
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $folder/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Timing
@@ -25,6 +29,7 @@ check_setup -verbose -unconstrained_endpoints > $report/unconstrained.rpt
 set wns  [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_corner [lindex $corners end]
 
 # ------------------------------------------------------------------------------
 # Area and cells
@@ -45,6 +50,9 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
         continue
     }
     if {[string match TAPCELL* [$master getName]]} {
@@ -76,7 +84,7 @@ foreach {label value} [list \
     "SLVT %"               [format %.1f [expr {100.0 * [dict get $vt_count SL] / max(1, $cells)}]] \
     "setup WNS ps (SS)"    [format %.1f $wns] \
     "setup TNS ps (SS)"    [format %.1f $tns] \
-    "hold WNS ps (SS)"     [format %.1f $hold]] {
+    "hold WNS ps ([dict get $corner_suffix $hold_corner])" [format %.1f $hold]] {
     puts $summary [format "%-22s %s" $label $value]
 }
 close $summary

@@ -144,6 +144,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Every port that switches meets a buffer first, the scan ports included, so
+# this runs once the chains own their ports
+buffer_ports -inputs -outputs
+
 foreach net $untouchable {
     $net setDoNotTouch 1
 }

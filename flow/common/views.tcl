@@ -68,11 +68,31 @@ if {$::env(PREVIOUS) eq "synth"} {
 if {![info exists ::env(SDC_MODE)]} {
     set ::env(SDC_MODE) flow
 }
+# Stages after the clock tree time it as built, and port budgets then count
+# from its mean arrival
+if {$::env(PREVIOUS) in {cts global_route detail_route eco final}} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT)/flow/$level/$level.sdc
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
 set_wire_rc -clock -layer M5
+
+# Timing repair keeps pin order. At the top it clones no gates, because a
+# clone would join the unrepeated bus nets, which placement marks untouchable.
+set repair_options {-skip_pin_swap}
+if {$level eq "ddc_top"} {
+    lappend repair_options -skip_gate_cloning
+}
+
+# From the clock tree on, setup repair in the tile works to a margin of
+# 280 ps. The bank-select stage otherwise ends about 220 ps below the gain
+# stages, and every arithmetic stage must end within 120 ps of every other.
+set setup_margin [dict get {ddc_tile 280 ddc_top 10} $level]
 
 # No scan twin, latches, or cells the platform bars
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQNx1_* DHL* DLL* ICG* SDFL*}
@@ -85,7 +105,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* DFFASRHQNx1_* DHL* DLL* ICG
 # no rows, and the placer and timing repair leave cells there. Before each
 # legalisation every such cell moves to the edge of the strip that holds its
 # unit, or for glue and buffers the strip that most of its placed neighbours
-# lie in, so that a unit is never split across the die.
+# lie in, so that a unit is never split across the die. A unit's cells that
+# the placer put in the other strip move home as well.
 # The tile has no channel and nothing moves.
 proc settle_strip_cells {} {
     set block [ord::get_db_block]
@@ -107,22 +128,36 @@ proc settle_strip_cells {} {
             continue
         }
         lassign [$inst getLocation] x y
+        set name [$inst getName]
+        set home ""
+        foreach pattern {u_prediction_rows/* u_captured_queue/* u_lane_* u_output/* u_east_reset/*} {
+            if {[string match $pattern $name]} {
+                set home east
+            }
+        }
+        foreach pattern {u_db_input/* u_cap_input/* u_row_delay/* u_feeder/* u_kernel_fetch/* u_apb/* u_regs/* u_kernel_table/* u_west_reset/*} {
+            if {[string match $pattern $name]} {
+                set home west
+            }
+        }
+
+        # A unit's cell that the placer left in the other strip goes home too
+        if {$home eq "east" && $x <= $west_x} {
+            $inst setLocation [expr {$east_x + 1000}] $y
+            incr moved
+            continue
+        }
+        if {$home eq "west" && $x >= $east_x} {
+            $inst setLocation [expr {$west_x - 2000}] $y
+            incr moved
+            continue
+        }
         if {$x <= $west_x || $x >= $east_x} {
             continue
         }
-        set name [$inst getName]
-        set east 0
-        set west 0
-        foreach pattern {u_prediction_rows/* u_captured_queue/* u_lane_* u_output/*} {
-            if {[string match $pattern $name]} {
-                set east 1000
-            }
-        }
-        foreach pattern {u_db_input/* u_cap_input/* u_row_delay/* u_feeder/* u_kernel_fetch/* u_apb/* u_regs/* u_kernel_table/*} {
-            if {[string match $pattern $name]} {
-                set west 1000
-            }
-        }
+
+        set east [expr {$home eq "east" ? 1000 : 0}]
+        set west [expr {$home eq "west" ? 1000 : 0}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 50} {

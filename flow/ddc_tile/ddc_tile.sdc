@@ -72,7 +72,23 @@ set_load 45 $outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max 300 $inputs
-set_input_delay  {*}$outside -min 0   $inputs
+# In the flow's own mode scan_enable is free only so that the shift paths get
+# hold repair. Its setup belongs to shift mode at 10 ns, so there it has no
+# budget of its own, and setup repair spends nothing on its tree.
+set scan_enable_max 300
+if {$sdc_mode eq "flow"} {
+    set scan_enable_max 0
+}
+set data_inputs {}
+foreach port $inputs {
+    if {[get_full_name $port] ne "scan_enable"} {
+        lappend data_inputs $port
+    }
+}
+
+set_input_delay  {*}$outside -max 300 $data_inputs
+set_input_delay  {*}$outside -min 0   $data_inputs
+set_input_delay  {*}$outside -max $scan_enable_max [get_ports scan_enable]
+set_input_delay  {*}$outside -min 0   [get_ports scan_enable]
 set_output_delay {*}$outside -max 300 $outputs
 set_output_delay {*}$outside -min 0   $outputs

@@ -4,7 +4,8 @@
 
 # Mode comes from sign-off, else from the flow. The flow mode keeps the func
 # clocks and leaves test_mode and scan_enable free, so that repair also sees
-# the shift paths.
+# the shift paths. The abstract mode is func without port drivers, because the
+# timing model would count a driver into every arc.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SDC_MODE)]} {
@@ -34,7 +35,7 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # ------------------------------------------------------------------------------
 
 # Functional operation: test logic idle
-if {$sdc_mode eq "func"} {
+if {$sdc_mode in {func abstract}} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_enable]
 }
@@ -62,7 +63,9 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Port drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {$sdc_mode ne "abstract"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -131,7 +134,7 @@ set_output_delay {*}$apb     -max 300 $apb_scan_out
 set_output_delay {*}$apb     -min 0   $apb_scan_out
 
 # scan_enable reaches registers of both clocks
-if {$sdc_mode ne "func"} {
+if {$sdc_mode ni {func abstract}} {
     set_input_delay {*}$compute -max 300 [get_ports scan_enable]
     set_input_delay {*}$compute -min 0   [get_ports scan_enable]
     set_input_delay {*}$apb     -max 300 [get_ports scan_enable] -add_delay
@@ -144,17 +147,21 @@ if {$sdc_mode ne "func"} {
 
 # Each APB access crosses by a toggle handshake with its address and data held
 # until the toggle is synchronised, so only the settling of the held bits is
-# bounded (one compute period) and hold across the crossing is no real check
-set_max_delay 1000 -from [get_clocks pclk] -to [get_clocks clk] -ignore_clock_latency
-set_max_delay 1000 -from [get_clocks clk] -to [get_clocks pclk] -ignore_clock_latency
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# bounded (one compute period) and hold across the crossing is no real check.
+# The bounds start at the held registers alone, so that scan_enable, which has
+# input delays on both clocks in shift, keeps its full budget.
+set apb_held    [get_cells {u_apb/request_toggle* u_apb/held_*}]
+set apb_answers [get_cells {u_apb/acknowledge_toggle* u_apb/answer_*}]
+set_max_delay 1000 -from $apb_held    -to [get_clocks clk]  -ignore_clock_latency
+set_max_delay 1000 -from $apb_answers -to [get_clocks pclk] -ignore_clock_latency
+set_false_path -hold -from $apb_held    -to [get_clocks clk]
+set_false_path -hold -from $apb_answers -to [get_clocks pclk]
 
 # In function both resets are asynchronous pins that only reach their
 # two-stage synchronisers, so a bound of one compute period replaces a budget.
 # In test mode the synchronisers are bypassed and the tester drives the reset
 # nets like any other input, so they get input delays there instead.
-if {$sdc_mode eq "func"} {
+if {$sdc_mode in {func abstract}} {
     set_max_delay 1000 -from [get_ports {rst_n presetn}] -ignore_clock_latency
     set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {

@@ -36,7 +36,9 @@ set tile_master  [[lindex $tiles 0] getMaster]
 set tile_width   [microns [$tile_master getWidth]]
 set tile_height  [microns [$tile_master getHeight]]
 
-set channel      10.0
+# Channels are 37 rows (9.99 um), which is also a whole number of sites, so
+# the tiles stay on the row grid and no channel grows past 10 um
+set channel      [expr {37 * 0.27}]
 set edge_margin  2.16
 set keepout_size 24.0
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# abstract.tcl  --  tile LEF and one Liberty view per corner
+# abstract.tcl  --  a level's LEF and one Liberty view per corner
 # ==============================================================================
 
 # Each session loads one corner, because with several loaded every view takes
@@ -9,9 +9,13 @@ set ::env(SDC_MODE) abstract
 source $::env(PROJECT)/flow/common/views.tcl
 
 set corner [lindex $corners 0]
-estimate_parasitics -placement
-write_timing_model -library_name ddc_tile_$corner -cell_name ddc_tile $folder/ddc_tile_$corner.lib
+if {$::env(PREVIOUS) eq "final"} {
+    read_spef $folder/final.spef
+} else {
+    estimate_parasitics -placement
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $folder/ddc_tile.lef
+    write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 }
