@@ -66,6 +66,19 @@ reset-x:
 	taskset -c $(CPUS) bash scripts/reset_x.sh ddc_top
 	taskset -c $(CPUS) bash scripts/reset_x_bad.sh
 
+.PHONY: clock-report flat-timing
+
+# Insertion delay and skew of both routed levels, at every corner
+clock-report:
+	CLOCK_LEVEL=ddc_tile CLOCK_DB=build/ddc_tile/final.odb CLOCK_SPEF=build/ddc_tile/final.spef \
+	    taskset -c $(CPUS) openroad -exit -no_init scripts/clock_report.tcl
+	CLOCK_LEVEL=ddc_top CLOCK_DB=build/ddc_top/final.odb CLOCK_SPEF=build/ddc_top/final.spef \
+	    CLOCK_TILE_LIBS=build/ddc_tile taskset -c $(CPUS) openroad -exit -no_init scripts/clock_report.tcl
+
+# Both netlists flat, each tile with its own SPEF, every corner and both modes
+flat-timing:
+	CPUS=$(CPUS) NUM_CORES=$(NUM_CORES) bash scripts/flat_timing.sh
+
 .PHONY: stage-slack cell-breakdown pictures
 
 # Per-stage setup slack of the tile, the hand-off's per-stage slack report

@@ -450,7 +450,10 @@ Scan ports           Domain       Chains                 Count
 ===================  ===========  =====================  =======
 
 The scan shift simulation shifts a pattern through every one of the 36 chains
-at the ``shift`` period.
+at the ``shift`` period. Every link goes from a ``QN`` output to the next
+``SI``, so a chain inverts once per flip-flop, and the simulation traces each
+chain's length and polarity from the netlist. ``scan_enable`` may change only
+while both clocks are stopped, between shift and capture.
 
 7 Floorplan and Clocking
 ========================

@@ -110,6 +110,42 @@ def overlaps(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
 
+def via_metals(via):
+    """Names of the two metal layers that a tech or block via joins."""
+    return [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+
+
+def wire_shapes(wire):
+    """(metal layer names, box) of every segment and via of a routed wire."""
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+                yield via_metals(via), box_of(shape)
+            else:
+                yield [shape.getTechLayer().getName()], box_of(shape)
+
+
+def swire_shapes(swire):
+    """(metal layer names, box) of every shape of a special wire."""
+    for wire_box in swire.getWires():
+        if wire_box.isVia():
+            via = wire_box.getTechVia() if wire_box.getTechVia() is not None else wire_box.getBlockVia()
+            yield via_metals(via), box_of(wire_box)
+        else:
+            yield [wire_box.getTechLayer().getName()], box_of(wire_box)
+
+
+def rank(layer):
+    """Height of a metal layer. An unknown layer ranks above them all."""
+    return LAYER_ORDER.index(layer) if layer in LAYER_ORDER else len(LAYER_ORDER)
+
+
 # ----------------------------------------------------------------------------
 # Read
 # ----------------------------------------------------------------------------
@@ -153,7 +189,9 @@ cells = [inst for inst in block.getInsts() if inst.getMaster().isCore()]
 unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
 report("placed", not unplaced and len(cells) > 0, f"{len(cells)} cells, {len(unplaced)} unplaced")
 
-cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu / dbu
+# Fill and decap cells (CORE_SPACER) go in after routing and are not counted
+logic = [inst for inst in cells if inst.getMaster().getType() != "CORE_SPACER"]
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in logic) / dbu / dbu
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu / dbu
 core_area = core.dx() * core.dy() / dbu / dbu
 utilization = 100.0 * cell_area / (core_area - macro_area)
@@ -297,6 +335,58 @@ if level == "ddc_top":
         between = [inst.getName() for inst in cells if overlaps(box_of(inst.getBBox()), tile_span)
                    and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST")]
     report("channels_plain", not between, f"{len(between)} cells between the tiles {between[:3]}")
+
+# ----------------------------------------------------------------------------
+# Routed database: wire layers and the keep-out
+# ----------------------------------------------------------------------------
+
+# These rules need wires, so a placed database is only reported as such
+signal_nets = [net for net in block.getNets() if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")]
+routed = any(net.getWire() is not None for net in signal_nets)
+if not routed:
+    print("INFO  routed_rules           no signal wires, so wire layers and keep-out routing are not judged")
+else:
+    keepout_area = keepout if level == "ddc_top" else None
+    lower_metals = {"M1", "M2", "M3", "M4"}
+
+    signal_high = []
+    signal_layers = set()
+    in_keepout = []
+    for net in block.getNets():
+        supply = net.isSpecial() or net.getSigType() in ("POWER", "GROUND")
+        wire = net.getWire()
+        if wire is None:
+            continue
+        for layers, box in wire_shapes(wire):
+            if not supply:
+                signal_layers.update(layers)
+                upper = max(layers, key=rank)
+                if rank(upper) > top_index:
+                    signal_high.append(f"{net.getName()} {upper}")
+            if keepout_area is not None and lower_metals & set(layers) and overlaps(box, keepout_area):
+                in_keepout.append(f"{net.getName()} {'/'.join(layers)}")
+    report("signal_wire_layers", not signal_high,
+           f"wires on {sorted(signal_layers, key=rank)}, {len(signal_high)} shapes above {rules['top_layer']} {signal_high[:3]}")
+
+    supply_high = []
+    supply_shapes = set()
+    for net in block.getNets():
+        if not (net.isSpecial() or net.getSigType() in ("POWER", "GROUND")):
+            continue
+        shapes = [shape for swire in net.getSWires() for shape in swire_shapes(swire)]
+        if net.getWire() is not None:
+            shapes += list(wire_shapes(net.getWire()))
+        for layers, box in shapes:
+            supply_shapes.update(layers)
+            upper = max(layers, key=rank)
+            if rank(upper) > supply_index:
+                supply_high.append(f"{net.getName()} {upper}")
+    report("supply_wire_layers", not supply_high,
+           f"supply shapes and vias on {sorted(supply_shapes, key=rank)}, {len(supply_high)} above {rules['top_supply_layer']} {supply_high[:3]}")
+
+    if keepout_area is not None:
+        report("keepout_wires", not in_keepout,
+               f"{len(in_keepout)} routed shapes on M1 to M4 in the keep-out {in_keepout[:3]}")
 
 print(f"{'FLOORPLAN FAIL' if failures else 'FLOORPLAN PASS'} {level}: {len(failures)} rules failed {failures}")
 sys.exit(1 if failures else 0)

@@ -183,10 +183,10 @@ top-place: top-floorplan
 
 top-cts: top-place
 	@$(call run_stage,ddc_top,clone,detail_place)
-	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,cts,clone)
+	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,cts,clone,$(PROJECT)/flow/ddc_top/hold.tcl)
 
 top-route: top-cts
-	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,global_route,cts)
+	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,global_route,cts,$(PROJECT)/flow/ddc_top/hold.tcl)
 	@$(call run_stage,ddc_top,detail_route,global_route)
 	@$(call run_stage,ddc_top,final,detail_route)
 

@@ -139,6 +139,12 @@ if {$sdc_mode ni {func abstract}} {
     set_input_delay {*}$compute -min 0   [get_ports scan_enable]
     set_input_delay {*}$apb     -max 300 [get_ports scan_enable] -add_delay
     set_input_delay {*}$apb     -min 0   [get_ports scan_enable] -add_delay
+
+    # The tester changes scan_enable only while both clocks are stopped,
+    # between shift and capture, so its delay against one clock is no hold
+    # check at the other clock's registers
+    set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_enable] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -through [get_ports scan_enable] -to [get_clocks pclk]
 }
 
 # ------------------------------------------------------------------------------

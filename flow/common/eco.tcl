@@ -1,0 +1,98 @@
+# ==============================================================================
+# eco.tcl  --  last timing fixes on the routed database
+# ==============================================================================
+
+# The fixes are judged in a sign-off mode, func unless ECO_MODE names shift,
+# since the flow's own mode times scan_enable at the func period
+if {[info exists ::env(ECO_MODE)]} {
+    set ::env(SDC_MODE) $::env(ECO_MODE)
+} else {
+    set ::env(SDC_MODE) func
+}
+source $::env(PROJECT)/flow/common/views.tcl
+if {[file exists $::env(PROJECT)/flow/$level/hold.tcl]} {
+    source $::env(PROJECT)/flow/$level/hold.tcl
+} else {
+    proc repair_hold {args} {
+        repair_timing -hold {*}$args
+    }
+}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: before, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $setup_before $hold_before]
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+# Each cell's master and place before the edits, so that the nets of every
+# new, resized or moved cell can be routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+if {$setup_before < 0} {
+    repair_timing -setup -setup_margin 0 -max_passes 50 {*}$repair_options
+}
+if {$hold_before < 0} {
+    repair_hold -hold_margin 2 -max_buffer_percent 5
+}
+settle_strip_cells
+detailed_placement -max_displacement {2000 200}
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $touched] nets routed again"
+
+global_route -end_incremental
+global_connect
+
+# ------------------------------------------------------------------------------
+# Route the edits
+# ------------------------------------------------------------------------------
+
+set top_layer [dict get {ddc_tile M5 ddc_top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $folder/reports/eco_drc.rpt -verbose 1
+
+if {![design_is_routed]} {
+    error "ECO: unrouted nets remain"
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts [format "ECO: after, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $folder/eco.odb
