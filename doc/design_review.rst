@@ -15,8 +15,9 @@ medium when it fails in a corner case or leaves a budget short.
 
 An entry in the last column names the testbench run, flow run or check that
 covers the finding. The testbench runs named without "planned" pass under the
-sign-off bench check of both levels (run record ``function_01``). Entries
-marked planned have not been run yet. The findings are listed below.
+sign-off bench check of both levels (run records ``function_01`` and
+``tile_route_02``). Entries marked planned have not been run yet, and a
+check that ran and missed is marked as open. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -67,16 +68,18 @@ marked planned have not been run yet. The findings are listed below.
        the next swath was counted from column 37.
      - high
      - The clock gate wrapper ORs the synchronised reset into its enable.
-     - ``ddc_top_tb +test=reset_compute``; planned: four-state reset
-       simulation from random start states
+     - ``ddc_top_tb +test=reset_compute``, four-state reset simulation of
+       both levels from an all-unknown and three random start states
+       (``make reset-x``, run ``checks_01``)
    * - R6
      - With ``scan_enable`` held at 0 in ``func`` and at 1 in ``shift``, no mode
        timed the change from shift to capture.
      - medium
      - ``shift`` holds only ``test_mode``, and ``scan_enable`` is free with an
        input delay.
-     - planned: sign-off timing of both levels in both modes, scan shift
-       simulation
+     - sign-off timing of ``ddc_tile`` in both modes (run ``tile_route_02``),
+       scan flush of both levels (run ``checks_01``); planned: sign-off
+       timing of the routed ``ddc_top``
    * - R7
      - ``db_ready`` stayed high for one edge after the compute reset acted, so a
        beat was counted as sent and then lost. After ``presetn`` rose, an access
@@ -102,8 +105,9 @@ marked planned have not been run yet. The findings are listed below.
      - The tile is sized from its synthesized scan-cell area plus 20% at 60%,
        and the top is derived from it (first estimates 49 x 99 um and
        320 x 214 um).
-     - placed utilization of ``ddc_tile`` (run ``tile_place_02``), floorplan
-       check in CI
+     - routed utilization of ``ddc_tile``, 54.6% (run ``tile_route_02``),
+       floorplan check in CI, outlines proposed for the freeze in the
+       specification, section 7.1
    * - R10
      - 434 to 516 wires crossed a 25 um spine with 335 free M6 tracks, and the
        spine broke the 10 um channel limit.
@@ -111,8 +115,9 @@ marked planned have not been run yet. The findings are listed below.
      - The gap between the tile rows is a plain channel of at most 10 um, all
        top logic lies in the strips, and the buses run unrepeated on M6 over
        the tiles and on M4 in the channel.
-     - channel width check of the placed ``ddc_top``; planned: global route
-       overflow of ``ddc_top``
+     - global route of ``ddc_top`` without overflow (run ``top_route_01``),
+       channel width check (run ``checks_01``, 10.008 um between tile
+       columns, listed as open)
    * - R11
      - A scan flip-flop at the slow corner takes 97 to 125 ps from clock to
        output in RVT, and about 30 ps of skew was left out, so a stage with
@@ -120,8 +125,8 @@ marked planned have not been run yet. The findings are listed below.
      - medium
      - LVT flip-flops named first in the flow, and about 780 ps of logic a
        stage.
-     - per-stage slack report of the placed ``ddc_tile``; planned: the same
-       on the routed tile
+     - per-stage slack report of the routed ``ddc_tile``, every stage at
+       +289 ps or more (run ``tile_route_02``)
    * - R12
      - The stage table ran from stage 0 to stage 13, which is 13 edges, while
        the captured queue was aligned for 14, so every lane compared a
@@ -139,8 +144,9 @@ marked planned have not been run yet. The findings are listed below.
      - Write masks are tied high in the wrappers, the SRAM clock pins hang on
        the register tree with an early offset, and up to about 3,000 hold
        buffers are counted in the top's budget.
-     - planned: hold at the fast corner after the top's clock tree, cell count
-       of ``ddc_top``
+     - hold repair after the top's clock tree, 5,158 buffers over the
+       budget of 3,000, and the top's cell count (run ``top_route_01``,
+       listed as open)
    * - S1
      - A compute reset between a database swath start and its captured swath
        start left that captured swath to be matched with the next database
@@ -176,12 +182,14 @@ marked planned have not been run yet. The findings are listed below.
      - medium
      - Each tile's power from its own run is applied at its M5 supply pins,
        which is what the sign-off configuration does for a hardened block.
-     - planned: IR drop check of the ``ddc_top`` sign-off run
+     - IR drop of ``ddc_tile`` in its sign-off run (run ``tile_route_02``);
+       planned: IR drop check of the ``ddc_top`` sign-off run
    * - S5
      - With the clock gates' test enable on ``test_mode``, every gate stayed
        open through capture, so no capture cycle tested a gate enable.
      - medium
      - The clock gates' test enable is ``scan_enable``, so a gate follows its
        functional enable in capture.
-     - planned: scan shift simulation, sign-off timing of both levels in
-       ``shift``, gate-level runs of both testbenches
+     - scan flush of both levels (run ``checks_01``), sign-off timing in
+       ``shift`` and gate-level runs of ``ddc_tile`` (run ``tile_route_02``);
+       planned: the same for ``ddc_top``

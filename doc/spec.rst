@@ -379,11 +379,17 @@ only use of ``test_mode``.
 
 The synchronised compute reset reaches every unit of the top, and the tiles'
 ``rst_n``, one register later, so that its tree crosses the die in a cycle of
-its own. The west strip, the east strip and each tile have their own copy of
-that register (``ddc_reset_stage``), placed beside the logic that it resets,
-and all copies release in the same cycle. ``db_ready``, ``cap_ready`` and ``defect_valid`` are also ANDed with the
-synchroniser's output, so all three are low from the third ``clk`` edge after
-``rst_n`` falls until after it rises.
+its own. The west strip, the east strip, each lane and each tile have their
+own copy of that register (``ddc_reset_stage``), placed beside the logic that
+it resets, and all copies release in the same cycle.
+
+``db_ready`` and ``cap_ready`` are also ANDed with the synchroniser's output,
+and ``defect_valid`` with that of a second synchroniser of ``rst_n`` beside the
+east edge, so all three are low from the third ``clk`` edge after ``rst_n``
+falls until after it rises. The two synchronisers can resolve a change of
+``rst_n`` one cycle apart. ``defect_valid`` is still low in every cycle in
+which the east units are in reset, because they take the first
+synchroniser's output one register later.
 
 Each reset alone must be held low for at least 4 cycles of its own clock,
 and both clocks must run during a reset. When both resets are applied
@@ -464,15 +470,26 @@ while both clocks are stopped, between shift and capture.
 The floorplan follows the data flow from west to east. The tile's outline is
 sized from its synthesized area with scan flip-flops, plus 20% for the clock
 tree and repair, at 60% utilization and an aspect of 2:1. The top is derived
-from the tile. Both outlines below are first estimates and are fixed at RTL
-freeze.
+from the tile. The outlines in use are listed below, with those proposed for
+the RTL freeze.
 
-======  =====================  ========  =================================
-Level   Outline (estimate)     Aspect    Utilization
-======  =====================  ========  =================================
-tile    49 x 99 um             2:1       60%
-top     320 x 214 um           1.5:1     cells only in the two strips
-======  =====================  ========  =================================
+The proposed tile is sized from the routed tile's cell area (run
+``tile_route_02``), 2,982.5 um2 without fill and taps, at 60%: 4,971 um2 of
+core at 2:1 gives a core of 49.896 x 99.900 um on the site and row grid, and
+a die of 52.056 x 102.060 um with its 1.08 um margin. The proposed top stacks
+two tile rows and a channel of 37 rows (9.99 um), 214.11 um, rounded up to
+whole row pairs and given its 2.16 um edge margins, which makes it 218.70 um
+high. Its width is four tiles, three channels of 9.972 um (a whole number of the
+0.036 um macro placement grid) and strips of 45.36 um and 50.04 um, 333.54 um,
+or 333.576 um on the site grid, which is 1.53:1. The strips keep their
+minimum of 95 um together, so the top cannot come closer to 1.5:1.
+
+======  =========================  ==========================  ========  =============================
+Level   Outline in use             Proposed for the freeze     Aspect    Utilization
+======  =========================  ==========================  ========  =============================
+tile    54.648 x 107.460 um        52.056 x 102.060 um         2:1       54.6% in use, 60% proposed
+top     344.304 x 229.500 um       333.576 x 218.700 um        1.5:1     cells only in the two strips
+======  =========================  ==========================  ========  =============================
 
 7.2 Regions
 -----------

@@ -3,10 +3,10 @@ Run Table
 =========
 
 Every run that decided something is listed below, with its record in this
-folder. WNS and TNS are setup figures at the slow corner in func mode; hold
-is at the slow corner with ideal clocks, since no clock tree has been built.
-Overflow and DRC count are given once routing runs; area is the placed
-standard-cell area.
+folder. WNS and TNS are setup figures at the slow corner in func mode. Hold
+is at the slow corner with ideal clocks for placed runs, and at the fast
+corner from sign-off for routed runs. Area is the standard-cell area without
+fill and taps.
 
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 Run             Level     Stage        WNS ps       TNS ps      Hold ps   DRC      Area um2
@@ -17,9 +17,17 @@ top_place_01    ddc_top   placement    -215.8       -5,680.6    -7.4      n/a   
 tile_place_03   ddc_tile  placement    +111.2       0           -8.8      n/a      2,764.3
 top_place_02    ddc_top   placement    -130.8       -520.7      -6.8      n/a      4,726.4
 function_01     both      bench        n/a          n/a         n/a       n/a      n/a
+top_place_03    ddc_top   placement    +47.8        0           +12.1     n/a      n/a
+tile_route_01   ddc_tile  sign-off     +169         0           +4.4      0        2,959.8
+tile_route_02   ddc_tile  sign-off     +287         0           +6.0      0        2,982.5
+top_route_01    ddc_top   global rt.   +14.5        0           +12.2     n/a      4,971.7
+checks_01       both      own checks   n/a          n/a         n/a       n/a      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
-No run has reached global routing, so no overflow figure exists yet.
+Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
+``top_route_01``. The WNS, TNS and hold of ``top_route_01`` are its placed
+figures with the routed tile's views; its routed timing is in its record.
+``tile_route_02`` is the run of ``SIGNOFF PASS ddc_tile``.
 
 ``make ci`` was run once from a fresh clone with an empty ``HOME`` through
 ``.ci/run``: 11 passed, 0 failed, in about 17 minutes. The tile's flow through

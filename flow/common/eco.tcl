@@ -9,6 +9,7 @@ if {[info exists ::env(ECO_MODE)]} {
 } else {
     set ::env(SDC_MODE) func
 }
+set ::clock_tree_built 1
 source $::env(PROJECT)/flow/common/views.tcl
 if {[file exists $::env(PROJECT)/flow/$level/hold.tcl]} {
     source $::env(PROJECT)/flow/$level/hold.tcl
@@ -95,4 +96,4 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts [format "ECO: after, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-write_db $folder/eco.odb
+write_db $folder/$::env(STAGE).odb

@@ -181,6 +181,9 @@ top-place: top-floorplan
 	@$(call run_stage,ddc_top,detail_place,stitch)
 	@$(call run_stage,ddc_top,report,detail_place)
 
+ECO_TCL    = $(PROJECT)/flow/common/eco.tcl
+ECO_INPUTS = $(ECO_TCL) $(COMMON_TCL) $(PROJECT)/flow/ddc_top/ddc_top.sdc $(PROJECT)/flow/ddc_top/hold.tcl
+
 top-cts: top-place
 	@$(call run_stage,ddc_top,clone,detail_place)
 	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,cts,clone,$(PROJECT)/flow/ddc_top/hold.tcl)
@@ -189,6 +192,15 @@ top-route: top-cts
 	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,global_route,cts,$(PROJECT)/flow/ddc_top/hold.tcl)
 	@$(call run_stage,ddc_top,detail_route,global_route)
 	@$(call run_stage,ddc_top,final,detail_route)
+
+# Timing fixes on the routed top, one pass in each sign-off mode. Not yet part
+# of top-route, whose final database comes straight from detailed routing.
+.PHONY: top-eco
+top-eco: top-route
+	@ECO_MODE=func FLOW_CORNERS="slow fast" LEVEL=ddc_top STAGE=eco_func PREVIOUS=detail_route \
+	    $(STAGE) ddc_top eco_func detail_route "$(OPENROAD) $(ECO_TCL)" -- $(ECO_INPUTS)
+	@ECO_MODE=shift FLOW_CORNERS="slow fast" LEVEL=ddc_top STAGE=eco_shift PREVIOUS=eco_func \
+	    $(STAGE) ddc_top eco_shift eco_func "$(OPENROAD) $(ECO_TCL)" -- $(ECO_INPUTS)
 
 top-gds: top-route tile-gds
 	@LEVEL=ddc_top $(STAGE) ddc_top gds final "$(GDS) ddc_top" -- $(GDS) $(BUILD)/ddc_tile/gds.key

@@ -9,42 +9,42 @@ whose residual is large for its neighbourhood. It is hardened on ASAP7 at a
 eight times, and `ddc_top`, which holds the tiles, the feeders, the eight
 lanes, the APB3 registers and all ten SRAMs.
 
-![ddc_top after placement](runs/top_place_02.png)
+![ddc_tile after routing](runs/tile_route_02.png)
 
-The picture shows `ddc_top` after placement (run `top_place_02`): the west
-strip with the input stages and row-delay SRAMs, the eight tiles in two rows
-with plain channels between them, and the east strip with the prediction-row
-and captured-queue SRAMs and the lanes.
+The picture shows the routed `ddc_tile` (run `tile_route_02`), with its LVT,
+RVT and SLVT cells in three colours. The placed top is in
+`runs/top_place_03.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at 1.0 ns. The tile
-meets setup at placement; the top misses by 130.8 ps on paths from the
-prediction-row registers (run `top_place_02` gives the cause and the next
-fix). Clock trees, routing, GDS and a whole `signoff` run are not done yet.
-The project's own open items are listed in `signoff/pending`. The figures
-below come from the runs named in the table, all on the commit that added
-run `top_place_02`.
+The design is **not signed off**. `ddc_tile` passes `signoff` in full
+(`SIGNOFF PASS ddc_tile`, run `tile_route_02`, figures in
+`runs/signoff.csv`). `ddc_top` is placed with the routed tile's views at
++14.5 ps WNS, has its clock trees and a global route without overflow, but
+its detailed routing had not converged when these figures were taken, so no
+routed top, top GDS or top sign-off run exists yet (run `top_route_01`). The
+project's own open items are listed in `signoff/pending`. The figures below
+come from the runs named in the table, on the commit that adds run
+`top_route_01`.
 
 The table below gives each target of the specification against its measured
 figure.
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +111.2 ps, top -130.8 ps (placed, ideal clocks) | `tile_place_03`, `top_place_02` |
+| Compute clock, setup at SS | 1.0 GHz | tile +287 ps (sign-off, routed); top +14.5 ps placed, routed views of the tile | `tile_route_02`, `top_route_01` |
+| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off, routed); top not routed | `tile_route_02` |
 | Throughput | >= 7.3 pixels per cycle | 7.31 | `ddc_top_tb +test=workload` |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
-| Bench and model | bit-exact | 11 top runs and 7 tile runs pass | `function_01` |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | passed at both levels | `function_01` |
-| Tile cells | about 23,000 | 18,022 synthesized (`TAPS` = 21) | `tile_place_02` |
-| Top cells | about 18,000 | 29,688 synthesized (eight lanes 21,500) | `top_place_02` |
-| SLVT share | <= 28% | tile 0.2%, top 0.1% | `tile_place_03`, `top_place_02` |
-| Tile utilization | 60% | 50.0% placed, before clock tree and repair | `tile_place_03` |
-| Channels | <= 10 um | 10.008 um between the tile rows (missed by grid snapping) | floorplan check, `top_place_02` |
-| Stage balance | within 120 ps, routed tile | not routed; placed spread 281 ps | `tile_place_03` |
-| Hold at FF, clock skew | 8 ps uncertainty | not run (no clock tree) | |
-| Static IR drop | 0.75% tile, 1.75% top | not run | |
-| DRC, LVS, antennas | no error | not run | |
+| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels | `function_01`, `tile_route_02` |
+| Tile cells | about 23,000 | 18,022 synthesized, 20,244 routed (1,802 hold buffers, 17 clones) | `tile_route_02` |
+| Top cells | about 18,000 | 30,350 synthesized, 39,419 after global routing | `top_route_01` |
+| SLVT share | <= 28% | tile 7.7% routed, top 0.2% placed | `tile_route_02`, `top_route_01` |
+| Tile utilization | 60% | 54.6% routed | `tile_route_02` |
+| Channels | <= 10 um | 9.99 um between the tile rows, 10.008 um between the columns | `checks_01` |
+| Stage balance | within 120 ps, routed tile | 95.6 ps | `tile_route_02` |
+| Static IR drop | 0.75% tile, 1.75% top | tile passes sign-off; top not run | `tile_route_02` |
+| DRC, LVS | no error | tile passes sign-off; top not run | `tile_route_02` |
 
 ## Tools
 
@@ -63,11 +63,15 @@ size with a 1.5 times allowance. This is listed in `signoff/pending`.
 | Command | Does |
 |---------|------|
 | `make ci` | the test command (`.ci/run` calls it): function checks of both levels, the tile through global placement, early sign-off of both levels, floorplan and Vt checks |
-| `make place` | synthesis and placement of both levels |
+| `make signoff` | both levels from the checkout to GDS, `signoff` on each, then the own checks; takes hours |
+| `make route`, `make views` | both levels to GDS; the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) under `build/views` |
+| `make top-eco` | timing fixes on the routed top in each sign-off mode; written, not yet run or part of `make route` |
+| `make check-floorplan`, `make check-vt`, `make stage-slack`, `make clock-report`, `make scan-flush`, `make reset-x`, `make flat-timing` | the own checks |
 | `make vectors` | rewrites the generated vectors in `tests/cases` from the model |
-| `make check-floorplan` | floorplan rules on both placed levels |
-| `make stage-slack`, `make cell-breakdown`, `make pictures` | the tile's per-stage slack report, cells by unit, layout pictures |
 
-The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the review findings with their tests are in
-`doc/design_review.rst`. Run records are in `runs/`.
+The hand-off's per-stage slack report is `build/ddc_tile/reports/stage_slack.txt`
+and its list of cloned registers `build/ddc_tile/reports/cloned_registers.txt`.
+The specification is `doc/spec.rst` (with the outlines proposed for the RTL
+freeze in section 7.1), the ports and registers are in `doc/interface.rst`,
+and the review findings with their tests are in `doc/design_review.rst`. Run
+records are in `runs/`.
