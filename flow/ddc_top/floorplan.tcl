@@ -36,16 +36,18 @@ set tile_master  [[lindex $tiles 0] getMaster]
 set tile_width   [microns [$tile_master getWidth]]
 set tile_height  [microns [$tile_master getHeight]]
 
-# Channels are 37 rows (9.99 um), which is also a whole number of sites, so
-# the tiles stay on the row grid and no channel grows past 10 um
+# The channel between the tile rows is 37 rows (9.99 um), so the north row
+# stays on the row grid. Tiles are placed on a 0.036 um grid, which rounded
+# 9.99 um columns up to 10.008 um, so the column channels are 277 steps of it.
 set channel      [expr {37 * 0.27}]
+set column_gap   [expr {277 * 0.036}]
 set edge_margin  2.16
 set keepout_size 24.0
 
 # Tiles stand in two rows of four with plain channels between them. The strips
 # take the width that brings the outline to 1.5:1, shared 45 to 50 as their
 # contents are, and never less than that.
-set tile_span_x  [expr {4 * $tile_width + 3 * $channel}]
+set tile_span_x  [expr {4 * $tile_width + 3 * $column_gap}]
 set core_height  [expr {ceil((2 * $tile_height + $channel) / 0.54) * 0.54}]
 set die_height   [expr {$core_height + 2 * $edge_margin}]
 set strips       [expr {max(95.0, 1.5 * $die_height - $tile_span_x)}]
@@ -73,7 +75,7 @@ set south_y $edge_margin
 set north_y [expr {$edge_margin + $tile_height + $channel}]
 set column 0
 foreach tile $tiles {
-    set x [expr {$west_width + ($column % 4) * ($tile_width + $channel)}]
+    set x [expr {$west_width + ($column % 4) * ($tile_width + $column_gap)}]
     if {$column < 4} {
         place_macro -macro_name [$tile getName] -location [list $x $south_y] -orientation R0
     } else {

@@ -65,10 +65,28 @@ foreach inst [$block getInsts] {
         set west_strip [expr {min($west_strip, [[$inst getBBox] xMin] / double($dbu))}]
     }
 }
-set apb  [interface_pins {pclk presetn apb_*}]
-set test [interface_pins {test_mode scan_enable scan_in* scan_out*}]
-place_groups top 2.0 [expr {$west_strip - 1.0}] 0.0 [list $apb]
-place_groups top [expr {$west_strip + 1.0}] [expr {$die_width - $keepout_size - 2.0}] 0.0 [list $test]
+# The top's own chains are stitched from west to east: chain 32 starts in the
+# west strip and ends in the east, 33 and 34 lie in the east strip, and the
+# pclk chain 35 in the west. Their pins stand over the strip they reach, the
+# tiles' chains over the tiles.
+set east_strip $west_strip
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ddc_tile"} {
+        set east_strip [expr {max($east_strip, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+}
+set apb       [interface_pins {pclk presetn apb_*}]
+set west_scan [interface_pins {scan_in[32] scan_in[35] scan_out[35]}]
+set east_scan [interface_pins {scan_in[33] scan_in[34] scan_out[32] scan_out[33] scan_out[34]}]
+set test {}
+foreach pin [interface_pins {test_mode scan_enable scan_in* scan_out*}] {
+    if {$pin ni $west_scan && $pin ni $east_scan} {
+        lappend test $pin
+    }
+}
+place_groups top 2.0 [expr {$west_strip - 1.0}] 1.0 [list $apb $west_scan]
+place_groups top [expr {$west_strip + 1.0}] [expr {$east_strip - 1.0}] 0.0 [list $test]
+place_groups top [expr {$east_strip + 1.0}] [expr {$die_width - $keepout_size - 2.0}] 0.0 [list $east_scan]
 
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 0.128 {*}$exclude_arguments
 

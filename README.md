@@ -41,7 +41,7 @@ figure.
 | Top cells | about 18,000 | 30,350 synthesized, 39,419 after global routing | `top_route_01` |
 | SLVT share | <= 28% | tile 7.7% routed, top 0.2% placed | `tile_route_02`, `top_route_01` |
 | Tile utilization | 60% | 54.6% routed | `tile_route_02` |
-| Channels | <= 10 um | 9.99 um between the tile rows, 10.008 um between the columns | `checks_01` |
+| Channels | <= 10 um | 9.99 um between the tile rows, 10.008 um between the columns (9.972 um in the floorplan since, not yet placed) | `checks_01` |
 | Stage balance | within 120 ps, routed tile | 95.6 ps | `tile_route_02` |
 | Static IR drop | 0.75% tile, 1.75% top | tile passes sign-off; top not run | `tile_route_02` |
 | DRC, LVS | no error | tile passes sign-off; top not run | `tile_route_02` |
