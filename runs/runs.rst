@@ -29,7 +29,7 @@ Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
 figures with the routed tile's views; its routed timing is in its record.
 ``tile_route_02`` is the run of ``SIGNOFF PASS ddc_tile``.
 
-``make ci`` was run once from a fresh clone with an empty ``HOME`` through
-``.ci/run``: 11 passed, 0 failed, in about 17 minutes. The tile's flow through
-global placement took 382 s and the top's function checks 360 s, side by
-side.
+``make ci`` was run from a fresh clone with an empty ``HOME`` through
+``.ci/run``, at commit ``28814dc``: 11 passed, 0 failed, in about 7 minutes.
+An earlier run, on the commit that added ``top_place_02``, took about 17
+minutes.
