@@ -19,3 +19,21 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${le
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 }
+
+# The mean clock latency of the registers at this corner, against which the
+# top's clock trunk balances its own registers and the tile clock pins
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+}
+if {$count == 0} {
+    error "Abstract: no register clock pin has an arrival"
+}
+set latency [open $folder/${level}_${corner}_latency.txt w]
+puts $latency [format "clk %.1f %d" [expr {$total / $count}] $count]
+close $latency

@@ -84,15 +84,18 @@ global_connect
 # Route the edits
 # ------------------------------------------------------------------------------
 
-set top_layer [dict get {ddc_tile M5 ddc_top M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $folder/reports/eco_drc.rpt -verbose 1
+# With nothing to fix the routed database passes through unchanged
+if {[dict size $touched] > 0} {
+    set top_layer [dict get {ddc_tile M5 ddc_top M7} $level]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    detailed_route -output_drc $folder/reports/eco_drc.rpt -verbose 1
 
-if {![design_is_routed]} {
-    error "ECO: unrouted nets remain"
+    if {![design_is_routed]} {
+        error "ECO: unrouted nets remain"
+    }
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts [format "ECO: after, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

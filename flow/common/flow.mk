@@ -188,19 +188,16 @@ top-cts: top-place
 	@$(call run_stage,ddc_top,clone,detail_place)
 	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,cts,clone,$(PROJECT)/flow/ddc_top/hold.tcl)
 
+# The last timing fixes are an ECO on the routed top, one pass in each
+# sign-off mode, and the final database comes from the second
 top-route: top-cts
 	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,global_route,cts,$(PROJECT)/flow/ddc_top/hold.tcl)
 	@$(call run_stage,ddc_top,detail_route,global_route)
-	@$(call run_stage,ddc_top,final,detail_route)
-
-# Timing fixes on the routed top, one pass in each sign-off mode. Not yet part
-# of top-route, whose final database comes straight from detailed routing.
-.PHONY: top-eco
-top-eco: top-route
 	@ECO_MODE=func FLOW_CORNERS="slow fast" LEVEL=ddc_top STAGE=eco_func PREVIOUS=detail_route \
 	    $(STAGE) ddc_top eco_func detail_route "$(OPENROAD) $(ECO_TCL)" -- $(ECO_INPUTS)
 	@ECO_MODE=shift FLOW_CORNERS="slow fast" LEVEL=ddc_top STAGE=eco_shift PREVIOUS=eco_func \
 	    $(STAGE) ddc_top eco_shift eco_func "$(OPENROAD) $(ECO_TCL)" -- $(ECO_INPUTS)
+	@$(call run_stage,ddc_top,final,eco_shift)
 
 top-gds: top-route tile-gds
 	@LEVEL=ddc_top $(STAGE) ddc_top gds final "$(GDS) ddc_top" -- $(GDS) $(BUILD)/ddc_tile/gds.key

@@ -35,13 +35,15 @@ puts "Clock: [llength $sram_pins] SRAM clock pins held off the tree"
 # At the top the registers lie in two strips 250 um apart, with the tiles and
 # channels between them and no rows there. A tree built over all of them is
 # centred over the tiles, so its buffers land far from their wires. The top
-# therefore gets its own trunk: a root buffer beside the clk pin, two drivers
-# at the ends of the channel for the eight tile clock pins, and one tree for
-# each strip, built from a buffer at the middle of that strip's registers.
-# The strip branches pass a chain of delay buffers first, so that the top's
-# registers are clocked about when the tiles' own registers are, which
-# already lie a tile's insertion delay behind the tile pin.
-set strip_delay_stages 6
+# therefore gets its own trunk: a root buffer beside the clk pin, a branch
+# buffer at each end of the channel, and behind each branch a driver for its
+# half of the tile clock pins and a tree for its strip, built from a buffer
+# at the middle of that strip's registers. The east branch is fed over the
+# tiles, about 300 um of wire with no row to repeat it in, so every group of
+# sinks starts with a chain of delay buffers, whose lengths are set once the
+# trees are built so that all groups are clocked together (see Balance).
+set delay_master BUFx4_ASAP7_75t_L
+set first_stages [dict create tiles_west 6 tiles_east 0 west 6 east 2]
 
 proc new_buffer {name master x y} {
     set block [ord::get_db_block]
@@ -68,6 +70,25 @@ proc new_net {name} {
     return $net
 }
 
+# A group's chain ends in the driver of its sinks. Each new stage goes in
+# just ahead of that driver, beside the last stage.
+set chains [dict create]
+proc add_delay_stage {group} {
+    global chains delay_master
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [dict get $chains $group] input count x y
+    set previous [$input getNet]
+    set stage [new_buffer clk_${group}_delay_$count $delay_master \
+        [expr {$x + 2 * $dbu * (($count % 4) - 1.5)}] [expr {$y + 0.27 * $dbu * (1 + $count / 4)}]]
+    set next [new_net clk_${group}_delayed_$count]
+    $input disconnect
+    [buffer_pin $stage in] connect $previous
+    [buffer_pin $stage out] connect $next
+    $input connect $next
+    dict set chains $group [list $input [expr {$count + 1}] $x $y]
+}
+
 set tree_nets {}
 if {$level eq "ddc_top"} {
     set dbu [$block getDbUnitsPerMicron]
@@ -75,53 +96,58 @@ if {$level eq "ddc_top"} {
         list [[$blockage getBBox] getDX] [$blockage getBBox]}]] 0 1]
     set west_x [$middle xMin]
     set east_x [$middle xMax]
+    set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 
     # Sinks of clk by place
     set clock_port [$block findBTerm clk]
     set clock_net  [$clock_port getNet]
-    set sinks [dict create west {} east {} tiles {}]
+    set sinks [dict create west {} east {} tiles_west {} tiles_east {}]
     foreach iterm [$clock_net getITerms] {
         set inst [$iterm getInst]
+        set x [lindex [$inst getLocation] 0]
         if {[[$inst getMaster] getName] eq "ddc_tile"} {
-            dict lappend sinks tiles $iterm
-        } elseif {[lindex [$inst getLocation] 0] < $west_x} {
+            dict lappend sinks [expr {$x < $die_middle ? "tiles_west" : "tiles_east"}] $iterm
+        } elseif {$x < $west_x} {
             dict lappend sinks west $iterm
         } else {
             dict lappend sinks east $iterm
         }
     }
+    foreach group [dict keys $sinks] {
+        foreach iterm [dict get $sinks $group] { $iterm disconnect }
+    }
 
-    # Root beside the pin, tile branch at the channel's west end
+    # Root beside the pin, branch buffers at the ends of the channel
     set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
     set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set channel_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
     set root [new_buffer clk_trunk_root BUFx16f_ASAP7_75t_L [expr {2 * $dbu}] $pin_y]
     set trunk [new_net clk_trunk]
-    foreach iterm [dict get $sinks west] { $iterm disconnect }
-    foreach iterm [dict get $sinks east] { $iterm disconnect }
-    foreach iterm [dict get $sinks tiles] { $iterm disconnect }
     [buffer_pin $root in] connect $clock_net
     [buffer_pin $root out] connect $trunk
+    set branch_x [dict create west [expr {$west_x - 8 * $dbu}] east [expr {$east_x + 6 * $dbu}]]
+    foreach side {west east} {
+        set branch [new_buffer clk_branch_$side BUFx16f_ASAP7_75t_L [dict get $branch_x $side] $channel_y]
+        set branch_net($side) [new_net clk_branch_$side]
+        [buffer_pin $branch in] connect $trunk
+        [buffer_pin $branch out] connect $branch_net($side)
+    }
 
     # Each half of the channel has its own driver at the strip edge beside it,
     # since one wire along the whole channel spread the tiles' clocks by
     # more than 300 ps
-    set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-    foreach side {west east} edge_x [list [expr {$west_x - 4 * $dbu}] [expr {$east_x + 4 * $dbu}]] {
+    foreach side {west east} edge_x [list [expr {$west_x - 4 * $dbu}] [expr {$east_x + 3 * $dbu}]] {
         set tile_driver [new_buffer clk_tile_${side}_root BUFx16f_ASAP7_75t_L $edge_x $channel_y]
         set tile_net [new_net clk_tiles_$side]
-        [buffer_pin $tile_driver in] connect $trunk
+        [buffer_pin $tile_driver in] connect $branch_net($side)
         [buffer_pin $tile_driver out] connect $tile_net
-        foreach iterm [dict get $sinks tiles] {
-            set tile_x [lindex [[$iterm getInst] getLocation] 0]
-            if {($side eq "west") == ($tile_x < $die_middle)} {
-                $iterm connect $tile_net
-            }
+        foreach iterm [dict get $sinks tiles_$side] {
+            $iterm connect $tile_net
         }
+        dict set chains tiles_$side [list [buffer_pin $tile_driver in] 0 [dict get $branch_x $side] [expr {$channel_y + 2 * $dbu}]]
     }
 
-    # A strip branch: delay chain beside the root, then a buffer at the
-    # middle of the strip's registers, whose net gets a tree
+    # A strip's tree starts at a buffer at the middle of its registers
     foreach strip {west east} {
         set xs {}
         set ys {}
@@ -132,24 +158,22 @@ if {$level eq "ddc_top"} {
         }
         set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set previous $trunk
-        for {set stage 0} {$stage < $strip_delay_stages} {incr stage} {
-            set delay [new_buffer clk_${strip}_delay_$stage BUFx4_ASAP7_75t_L \
-                [expr {(4 + 2 * $stage) * $dbu}] $pin_y]
-            set next [new_net clk_${strip}_delayed_$stage]
-            [buffer_pin $delay in] connect $previous
-            [buffer_pin $delay out] connect $next
-            set previous $next
-        }
         set strip_root [new_buffer clk_${strip}_root BUFx16f_ASAP7_75t_L $centre_x $centre_y]
         set strip_net [new_net clk_$strip]
-        [buffer_pin $strip_root in] connect $previous
+        [buffer_pin $strip_root in] connect $branch_net($strip)
         [buffer_pin $strip_root out] connect $strip_net
         foreach iterm [dict get $sinks $strip] { $iterm connect $strip_net }
         lappend tree_nets clk_$strip
+        dict set chains $strip [list [buffer_pin $strip_root in] 0 [dict get $branch_x $strip] [expr {$channel_y - 4 * $dbu}]]
     }
-    puts [format "Clock: trunk to %d west, %d east and %d tile clock pins" \
-        [llength [dict get $sinks west]] [llength [dict get $sinks east]] [llength [dict get $sinks tiles]]]
+    dict for {group stages} $first_stages {
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            add_delay_stage $group
+        }
+    }
+    puts [format "Clock: trunk to %d west, %d east and %d + %d tile clock pins" \
+        [llength [dict get $sinks west]] [llength [dict get $sinks east]] \
+        [llength [dict get $sinks tiles_west]] [llength [dict get $sinks tiles_east]]]
 
     # pclk and every gated branch get trees of their own
     lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
@@ -188,13 +212,16 @@ clock_tree_synthesis \
 # SRAM clock offset
 # ------------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the input net of the leaf buffer nearest to it, one
+# Each SRAM gets a clock buffer of its own, fed from the net one level above
+# the leaf buffer nearest to it, so that its clock pins arrive about one
 # buffer stage ahead of the registers. The early clock adds to the hold margin
 # at the SRAM inputs and to the setup margin of the read data. Only leaves of
-# the free-running tree qualify, never those behind a clock gate.
+# the free-running tree qualify, never those behind a clock gate. Joined
+# straight to a leaf's input net, as a first run did, a register file's two
+# 25 fF clock pins slowed every leaf below that net by up to 100 ps.
 # The clock port that a net reaches through buffers alone, else nothing
 proc free_running {net} {
-    while {[llength [$net getBTerms]] == 0} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -209,6 +236,9 @@ proc free_running {net} {
                 set net [$iterm getNet]
             }
         }
+    }
+    if {$net eq "NULL"} {
+        return ""
     }
     return [[lindex [$net getBTerms] 0] getName]
 }
@@ -251,12 +281,31 @@ proc clock_leaves {} {
     return $leaves
 }
 
+# The net that feeds the buffer driving a net, or the net itself at the root
+proc feeding_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                return [[buffer_pin $driver in] getNet]
+            }
+        }
+    }
+    return $net
+}
+
 if {[llength $sram_pins] > 0} {
     set leaves [clock_leaves]
+    set dbu [$block getDbUnitsPerMicron]
+    set macros [dict create]
     foreach pair $sram_pins {
         lassign $pair iterm net
+        dict lappend macros [[$iterm getInst] getName] $pair
+    }
+    set count 0
+    dict for {macro pairs} $macros {
+        lassign [lindex $pairs 0] iterm net
         set clock_port [[lindex [$net getBTerms] 0] getName]
-        lassign [[$iterm getInst] getLocation] x y
         set pin_box [$iterm getBBox]
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -274,15 +323,246 @@ if {[llength $sram_pins] > 0} {
                 set best_distance $distance
             }
         }
-        lassign $best inst input
         if {$best eq ""} {
-            error "Clock: no leaf of $clock_port for [[$iterm getInst] getName]"
+            error "Clock: no leaf of $clock_port for $macro"
         }
-        $iterm connect $input
-        puts [format "Clock: %s/%s joins %s, %.1f um away" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] [$input getName] \
-            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        lassign $best inst input
+        lassign [$inst getLocation] leaf_x leaf_y
+        set feed [feeding_net $input]
+        set driver [new_buffer clk_sram_$count BUFx8_ASAP7_75t_L \
+            [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]]
+        set sram_net [new_net clk_sram_$count]
+        [buffer_pin $driver in] connect $feed
+        [buffer_pin $driver out] connect $sram_net
+        foreach pair $pairs {
+            [lindex $pair 0] connect $sram_net
+        }
+        puts [format "Clock: %s takes clk_sram_%d from %s, above the leaf %s %.1f um away" \
+            $macro $count [$feed getName] [$inst getName] [expr {$best_distance / double($dbu)}]]
+        incr count
     }
+}
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+# Every group of clk sinks is brought to one mean arrival at the slow corner:
+# the two strips' registers, and each half of the tile clock pins plus the
+# routed tile's own mean register latency from its view session. Each round
+# measures the groups on placement estimates and sets the chain lengths so
+# that the latest group, less its own chain, sets the target.
+proc remove_delay_stage {group} {
+    global chains
+    lassign [dict get $chains $group] input count x y
+    set count [expr {$count - 1}]
+    set stage [[ord::get_db_block] findInst clk_${group}_delay_$count]
+    set before [[buffer_pin $stage in] getNet]
+    set after [[buffer_pin $stage out] getNet]
+    foreach iterm [$after getITerms] {
+        if {[$iterm getInst] ne $stage} {
+            $iterm disconnect
+            $iterm connect $before
+        }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $after
+    dict set chains $group [list $input $count $x $y]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "Clock: no arrival at [llength $pins] pins"
+    }
+    return [expr {$total / $count}]
+}
+
+proc group_arrivals {} {
+    global sinks tile_latency west_x
+    set block [ord::get_db_block]
+    set arrivals [dict create]
+    foreach side {west east} {
+        set pins {}
+        foreach iterm [dict get $sinks tiles_$side] {
+            lappend pins [get_pins [[$iterm getInst] getName]/clk]
+        }
+        dict set arrivals tiles_$side [expr {[mean_arrival $pins] + $tile_latency}]
+    }
+    # Registers of clk only, as the SDC's port budgets count them; the APB
+    # registers in the west strip are on pclk
+    set strip_pins [dict create west {} east {}]
+    lassign [::clock_arrival::measure clk] name register_pins means
+    dict for {pin corners} $register_pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set side [expr {[lindex [$inst getLocation] 0] < $west_x ? "west" : "east"}]
+        dict lappend strip_pins $side $pin
+    }
+    foreach side {west east} {
+        dict set arrivals $side [mean_arrival [dict get $strip_pins $side]]
+    }
+    return $arrivals
+}
+
+# The register clock pins that a gated clock net reaches through buffers and
+# further gates, as timing pins
+proc registers_behind {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[buffer_pin $inst out] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set gated [[$inst findITerm GCLK] getNet]
+                if {$gated ne "NULL"} {
+                    lappend queue $gated
+                }
+            } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $found
+}
+
+if {$level eq "ddc_top"} {
+    set latency_file [open $::env(BUILD)/ddc_tile/ddc_tile_slow_latency.txt]
+    set tile_latency [lindex [gets $latency_file] 1]
+    close $latency_file
+    puts [format "Clock: the tile's registers lie %.1f ps behind its clock pin at SS" $tile_latency]
+
+    set ::clock_tree_built 1
+    read_sdc $::env(PROJECT)/flow/$level/$level.sdc
+    set_propagated_clock [all_clocks]
+    set stage_delay 28.0
+    estimate_parasitics -placement
+    # Gated branches. The tree builder balances no gated branch against the
+    # free-running tree, and a first run clocked the registers behind the
+    # gates up to 115 ps ahead of the rest of their strip, which only hold
+    # buffers mended. Each gate of clk now takes as many delay stages ahead
+    # of its clock pin as bring its registers' mean to its strip's.
+    set gated [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] &&
+            [free_running [[$inst findITerm CLK] getNet]] eq "clk"} {
+            dict set gated [$inst getName] [registers_behind [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    for {set round 1} {$round <= 2} {incr round} {
+        set behind_gates [dict create]
+        dict for {name pins} $gated {
+            foreach pin $pins {
+                dict set behind_gates [get_full_name $pin] 1
+            }
+        }
+        set free [dict create west {} east {}]
+        lassign [::clock_arrival::measure clk] name register_pins means
+        dict for {pin corners} $register_pins {
+            if {[dict exists $behind_gates [get_full_name $pin]]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            dict lappend free [expr {[lindex [$inst getLocation] 0] < $west_x ? "west" : "east"}] $pin
+        }
+        set free_mean [dict create]
+        foreach side {west east} {
+            dict set free_mean $side [mean_arrival [dict get $free $side]]
+        }
+        set added 0
+        set worst 0.0
+        dict for {name pins} $gated {
+            if {[llength $pins] == 0} {
+                continue
+            }
+            set gate [$block findInst $name]
+            lassign [$gate getLocation] x y
+            set side [expr {$x < $west_x ? "west" : "east"}]
+            set early [expr {[dict get $free_mean $side] - [mean_arrival $pins]}]
+            set worst [expr {max($worst, abs($early))}]
+            set stages [expr {round($early / $stage_delay)}]
+            if {$stages <= 0} {
+                continue
+            }
+            set group gate_[string map {/ _} $name]
+            if {![dict exists $chains $group]} {
+                dict set chains $group [list [$gate findITerm CLK] 0 $x [expr {$y - 0.27 * $dbu}]]
+            }
+            for {} {$stages > 0} {incr stages -1} {
+                add_delay_stage $group
+                incr added
+            }
+        }
+        puts [format "Clock: gated round %d, %d gates, free-running means west %.1f east %.1f ps, worst gated offset %.1f ps, %d stages added" \
+            $round [dict size $gated] [dict get $free_mean west] [dict get $free_mean east] $worst $added]
+        if {$added == 0} {
+            break
+        }
+        settle_strip_cells
+        detailed_placement -max_displacement {2000 200}
+        estimate_parasitics -placement
+    }
+
+    for {set round 1} {$round <= 4} {incr round} {
+        settle_strip_cells
+        detailed_placement -max_displacement {2000 200}
+        estimate_parasitics -placement
+        set arrivals [group_arrivals]
+
+        # Delay of one stage, from the chains as they stand
+        set delays {}
+        foreach inst [$block getInsts] {
+            if {[string match clk_*_delay_* [$inst getName]]} {
+                set name [$inst getName]
+                lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - \
+                                      [get_property [get_pins $name/A] arrival_max_rise]}]
+            }
+        }
+        set stage_delay [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $delays] : 26.0}]
+
+        set target 0.0
+        dict for {group arrival} $arrivals {
+            set bare [expr {$arrival - [lindex [dict get $chains $group] 1] * $stage_delay}]
+            set target [expr {max($target, $bare)}]
+        }
+        set changed 0
+        set line [format "Clock: round %d, %.1f ps a stage, target %.1f ps:" $round $stage_delay $target]
+        dict for {group arrival} $arrivals {
+            set change [expr {round(($target - $arrival) / $stage_delay)}]
+            append line [format " %s %.1f (%d stages%+d)" $group $arrival \
+                [lindex [dict get $chains $group] 1] $change]
+            for {} {$change > 0} {incr change -1} {
+                add_delay_stage $group
+                incr changed
+            }
+            for {} {$change < 0} {incr change} {
+                remove_delay_stage $group
+                incr changed
+            }
+        }
+        puts $line
+        if {$changed == 0} {
+            break
+        }
+    }
+
 }
 
 # ------------------------------------------------------------------------------

@@ -134,10 +134,18 @@ set_output_delay {*}$apb     -max 300 $apb_scan_out
 set_output_delay {*}$apb     -min 0   $apb_scan_out
 
 # scan_enable reaches registers of both clocks
+# In the flow's own mode scan_enable is free only so that the shift paths get
+# hold repair. Its setup belongs to shift mode at 10 ns, so there it has two
+# compute periods from the tester, and setup repair spends nothing on a tree
+# that crosses the die.
+set scan_enable_max 300
+if {$sdc_mode eq "flow"} {
+    set scan_enable_max -1000
+}
 if {$sdc_mode ni {func abstract}} {
-    set_input_delay {*}$compute -max 300 [get_ports scan_enable]
+    set_input_delay {*}$compute -max $scan_enable_max [get_ports scan_enable]
     set_input_delay {*}$compute -min 0   [get_ports scan_enable]
-    set_input_delay {*}$apb     -max 300 [get_ports scan_enable] -add_delay
+    set_input_delay {*}$apb     -max $scan_enable_max [get_ports scan_enable] -add_delay
     set_input_delay {*}$apb     -min 0   [get_ports scan_enable] -add_delay
 
     # The tester changes scan_enable only while both clocks are stopped,
@@ -166,8 +174,11 @@ set_false_path -hold -from $apb_answers -to [get_clocks pclk]
 # In function both resets are asynchronous pins that only reach their
 # two-stage synchronisers, so a bound of one compute period replaces a budget.
 # In test mode the synchronisers are bypassed and the tester drives the reset
-# nets like any other input, so they get input delays there instead.
-if {$sdc_mode in {func abstract}} {
+# nets like any other input, so they get input delays there instead. The
+# flow's own mode takes the func bounds: with test_mode free it would time the
+# bypass from rst_n to defect_valid at the func period, which no mode does
+# (sign-off's shift mode times it at 10 ns).
+if {$sdc_mode in {func abstract flow}} {
     set_max_delay 1000 -from [get_ports {rst_n presetn}] -ignore_clock_latency
     set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {
