@@ -130,7 +130,58 @@ proc settle_strip_cells {} {
     if {$west_x eq "" || [[$block getDieArea] dx] - ($east_x - $west_x) > [[$block getDieArea] dx] / 2} {
         return
     }
+    # A buffer or gate in the channel first follows the cell that drives it,
+    # once that cell stands in a strip, so that a repeater chain stays on its
+    # driver's side. A first top placement without this put two buffers of
+    # the east strip's reset tree in the west strip, 300 um from both ends.
     set moved 0
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set followed 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isCore] || [$inst isFixed]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {$x <= $west_x || $x >= $east_x} {
+                continue
+            }
+            set side ""
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set driver [$other getInst]
+                    if {![$other isOutputSignal] || ![[$driver getMaster] isCore]} {
+                        continue
+                    }
+                    set driver_x [lindex [$driver getLocation] 0]
+                    if {$driver_x >= $east_x} {
+                        set side east
+                    } elseif {$driver_x <= $west_x} {
+                        set side west
+                    }
+                }
+                if {$side ne ""} {
+                    break
+                }
+            }
+            if {$side eq "east"} {
+                $inst setLocation [expr {$east_x + 1000}] $y
+            } elseif {$side eq "west"} {
+                $inst setLocation [expr {$west_x - 2000}] $y
+            } else {
+                continue
+            }
+            incr followed
+            incr moved
+        }
+        if {$followed == 0} {
+            break
+        }
+    }
+
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isCore] || [$inst isFixed]} {
             continue

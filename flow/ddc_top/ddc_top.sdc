@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # Mode comes from sign-off, else from the flow. The flow mode keeps the func
-# clocks and leaves test_mode and scan_enable free, so that repair also sees
-# the shift paths. The abstract mode is func without port drivers, because the
+# clocks and leaves scan_enable free, so that repair also sees the shift
+# paths. The abstract mode is func without port drivers, because the
 # timing model would count a driver into every arc.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
@@ -38,6 +38,14 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 if {$sdc_mode in {func abstract}} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_enable]
+}
+
+# The flow's own mode holds test_mode at 0 as well, so that it does not time
+# the reset bypasses (rst_n to defect_valid, presetn to apb_pready) at the
+# func period, which no sign-off mode does; shift mode times them at 10 ns,
+# and the ECO's shift pass repairs their hold
+if {$sdc_mode eq "flow"} {
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Scan shift: scan_enable stays free so that the change to capture is timed
@@ -174,11 +182,8 @@ set_false_path -hold -from $apb_answers -to [get_clocks pclk]
 # In function both resets are asynchronous pins that only reach their
 # two-stage synchronisers, so a bound of one compute period replaces a budget.
 # In test mode the synchronisers are bypassed and the tester drives the reset
-# nets like any other input, so they get input delays there instead. The
-# flow's own mode takes the func bounds: with test_mode free it would time the
-# bypass from rst_n to defect_valid at the func period, which no mode does
-# (sign-off's shift mode times it at 10 ns).
-if {$sdc_mode in {func abstract flow}} {
+# nets like any other input, so they get input delays there instead.
+if {$sdc_mode in {func abstract}} {
     set_max_delay 1000 -from [get_ports {rst_n presetn}] -ignore_clock_latency
     set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {
