@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 0 -max_passes 50 {*}$repair_options
+    repair_timing -setup -setup_margin 0 -max_passes 50 -skip_buffer_removal {*}$repair_options
 }
 if {$hold_before < 0} {
     repair_hold -hold_margin 2 -max_buffer_percent 5

@@ -61,14 +61,20 @@ if {$level eq "ddc_top"} {
 
     # An unrepeated net can take no buffer, and repair leaves its driver as
     # placement sized it, so every buffer, inverter or register that drives
-    # one is made strong enough for about 250 um of wire here
+    # one is made strong enough for about 250 um of wire here. A logic gate
+    # that drives one gets a strong buffer beside it, which then drives the
+    # net: a first routed top had 450 to 740 ps of slew at the far end of
+    # the configuration nets from the west strip to the lanes.
     set db [ord::get_db]
     set strong {BUFx[0-9a-z]+ BUFx12f INVx[0-9a-z]+ INVx8 SDFHx[0-9] SDFHx4}
     set resized 0
+    set buffered 0
     foreach inst [lsort -unique $bus_drivers] {
         set name [[$inst getMaster] getName]
+        set matched 0
         foreach {pattern replacement} $strong {
             if {[regsub "^${pattern}_" $name "${replacement}_" strong_name]} {
+                set matched 1
                 set master [$db findMaster $strong_name]
                 if {$master ne "NULL" && $strong_name ne $name} {
                     $inst swapMaster $master
@@ -77,8 +83,28 @@ if {$level eq "ddc_top"} {
                 break
             }
         }
+        if {$matched || ![[$inst getMaster] isCore]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || ![$net isDoNotTouch]} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] \
+                bus_driver_$buffered]
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            set inner [odb::dbNet_create $block bus_driver_${buffered}_in]
+            $iterm disconnect
+            $iterm connect $inner
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+            incr buffered
+        }
     }
-    puts "Drivers of unrepeated nets made strong: $resized"
+    puts "Drivers of unrepeated nets made strong: $resized, gates given a strong buffer: $buffered"
+    detailed_placement -max_displacement {2000 200}
 }
 
 estimate_parasitics -placement

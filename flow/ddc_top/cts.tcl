@@ -454,65 +454,119 @@ if {$level eq "ddc_top"} {
     set_propagated_clock [all_clocks]
     set stage_delay 28.0
     estimate_parasitics -placement
-    # Gated branches. The tree builder balances no gated branch against the
-    # free-running tree, and a first run clocked the registers behind the
-    # gates up to 115 ps ahead of the rest of their strip, which only hold
-    # buffers mended. Each gate of clk now takes as many delay stages ahead
-    # of its clock pin as bring its registers' mean to its strip's.
-    set gated [dict create]
-    foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]] &&
-            [free_running [[$inst findITerm CLK] getNet]] eq "clk"} {
-            dict set gated [$inst getName] [registers_behind [[$inst findITerm GCLK] getNet]]
+    # Sink groups. The tree builder balances no gated branch against the
+    # free-running tree, and its leaves spread too: in a first routed top the
+    # registers of one strip lay between about 380 and 700 ps at SS, and every
+    # early register's paths took hold buffers, up to 16 on one output. Each
+    # leaf buffer that drives registers, and each gate of clk, is a group. A
+    # group whose registers' mean is early by half a stage or more takes delay
+    # stages ahead of its clock pin; one that is late by a stage or more first
+    # loses its own delay stages, then moves its clock pin up the tree one
+    # level at a time, never above its strip's root.
+    proc sink_groups {} {
+        set block [ord::get_db_block]
+        set groups [dict create]
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set input [$inst findITerm CLK]
+                set output [[$inst findITerm GCLK] getNet]
+            } elseif {[string match clkbuf* [$inst getName]] && [string match BUF* $master]} {
+                set input [buffer_pin $inst in]
+                set output [[buffer_pin $inst out] getNet]
+            } else {
+                continue
+            }
+            if {$output eq "NULL" || [free_running [$input getNet]] ne "clk"} {
+                continue
+            }
+            if {[string match ICG* $master]} {
+                set pins [registers_behind $output]
+            } else {
+                set pins {}
+                foreach iterm [$output getITerms] {
+                    set load [$iterm getInst]
+                    if {[string match SDFH* [[$load getMaster] getName]] &&
+                        [[$iterm getMTerm] getName] eq "CLK"} {
+                        lappend pins [get_pins [$load getName]/CLK]
+                    }
+                }
+            }
+            if {[llength $pins] > 0} {
+                dict set groups [$inst getName] [list $input $pins]
+            }
         }
+        return $groups
     }
-    for {set round 1} {$round <= 2} {incr round} {
-        set behind_gates [dict create]
-        dict for {name pins} $gated {
-            foreach pin $pins {
-                dict set behind_gates [get_full_name $pin] 1
+
+    proc move_up {input} {
+        set net [$input getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
-        set free [dict create west {} east {}]
-        lassign [::clock_arrival::measure clk] name register_pins means
-        dict for {pin corners} $register_pins {
-            if {[dict exists $behind_gates [get_full_name $pin]]} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            dict lappend free [expr {[lindex [$inst getLocation] 0] < $west_x ? "west" : "east"}] $pin
+        if {$driver eq "" || [string match clk_* [$driver getName]] ||
+            ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
         }
-        set free_mean [dict create]
+        set above [[buffer_pin $driver in] getNet]
+        $input disconnect
+        $input connect $above
+        return 1
+    }
+
+    set stage_delay 28.0
+    estimate_parasitics -placement
+    for {set round 1} {$round <= 4} {incr round} {
+        set groups [sink_groups]
+        set strip_pins [dict create west {} east {}]
+        dict for {name group} $groups {
+            set inst [$block findInst $name]
+            set side [expr {[lindex [$inst getLocation] 0] < $west_x ? "west" : "east"}]
+            dict lappend strip_pins $side {*}[lindex $group 1]
+        }
+        set strip_mean [dict create]
         foreach side {west east} {
-            dict set free_mean $side [mean_arrival [dict get $free $side]]
+            dict set strip_mean $side [mean_arrival [dict get $strip_pins $side]]
         }
-        set added 0
-        set worst 0.0
-        dict for {name pins} $gated {
-            if {[llength $pins] == 0} {
-                continue
-            }
-            set gate [$block findInst $name]
-            lassign [$gate getLocation] x y
+        set early 0
+        set late 0
+        set spread [dict create west {} east {}]
+        dict for {name group} $groups {
+            lassign $group input pins
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
             set side [expr {$x < $west_x ? "west" : "east"}]
-            set early [expr {[dict get $free_mean $side] - [mean_arrival $pins]}]
-            set worst [expr {max($worst, abs($early))}]
-            set stages [expr {round($early / $stage_delay)}]
-            if {$stages <= 0} {
-                continue
+            set offset [expr {[mean_arrival $pins] - [dict get $strip_mean $side]}]
+            dict lappend spread $side $offset
+            set key group_[string map {/ _ \[ _ \] _ $ _} $name]
+            if {![dict exists $chains $key]} {
+                dict set chains $key [list $input 0 $x [expr {$y - 0.27 * $dbu}]]
             }
-            set group gate_[string map {/ _} $name]
-            if {![dict exists $chains $group]} {
-                dict set chains $group [list [$gate findITerm CLK] 0 $x [expr {$y - 0.27 * $dbu}]]
-            }
-            for {} {$stages > 0} {incr stages -1} {
-                add_delay_stage $group
-                incr added
+            if {$offset <= -0.5 * $stage_delay} {
+                for {set stages [expr {round(-$offset / $stage_delay)}]} {$stages > 0} {incr stages -1} {
+                    add_delay_stage $key
+                    incr early
+                }
+            } elseif {$offset >= $stage_delay} {
+                if {[lindex [dict get $chains $key] 1] > 0} {
+                    remove_delay_stage $key
+                    incr late
+                } elseif {[move_up $input]} {
+                    incr late
+                }
             }
         }
-        puts [format "Clock: gated round %d, %d gates, free-running means west %.1f east %.1f ps, worst gated offset %.1f ps, %d stages added" \
-            $round [dict size $gated] [dict get $free_mean west] [dict get $free_mean east] $worst $added]
-        if {$added == 0} {
+        set line [format "Clock: sink round %d, %d groups, strip means west %.1f east %.1f ps" \
+            $round [dict size $groups] [dict get $strip_mean west] [dict get $strip_mean east]]
+        foreach side {west east} {
+            set offsets [lsort -real [dict get $spread $side]]
+            append line [format ", %s offsets %.1f to %.1f" $side [lindex $offsets 0] [lindex $offsets end]]
+        }
+        puts "$line; $early stages added, $late groups moved earlier"
+        if {$early + $late == 0} {
             break
         }
         settle_strip_cells
@@ -582,10 +636,13 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
-# Hold keeps 10 ps in hand because a tile reads 4 to 6 ps worse inside the top
-# than alone, and the flow's placement parasitics are rougher than extraction
+# Setup repair keeps 40 ps in hand at the tree, since global routing read a
+# few paths up to 300 ps worse than placement estimates in the first runs,
+# and removes no buffer, since those it took out were the hold buffers. Hold
+# keeps 10 ps in hand because a tile reads 4 to 6 ps worse inside the top
+# than alone, and the flow's placement parasitics are rougher than extraction.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_passes 200 {*}$repair_options
+repair_timing -setup -setup_margin 40 -max_passes 200 -skip_buffer_removal {*}$repair_options
 repair_hold -hold_margin 10 -max_buffer_percent 30
 settle_strip_cells
 detailed_placement -max_displacement {2000 200}

@@ -38,7 +38,9 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 {*}$repair_options
+# Setup repair removes no buffer: in the first runs the 232 it took out here
+# were mostly hold buffers, which hold repair then put back
+repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_options
 repair_hold -hold_margin 8 -max_buffer_percent 30
 
 # Moved and new cells are legalised and only their nets routed again
