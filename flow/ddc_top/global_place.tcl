@@ -1,0 +1,137 @@
+# ==============================================================================
+# global_place.tcl  --  the top's timing-driven global placement and repair
+# ==============================================================================
+
+source $::env(PROJECT)/flow/common/views.tcl
+
+set density [dict get {ddc_tile 0.65 ddc_top 0.60} $level]
+
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# The tile pins face the channel between the tile rows, which has no rows, and
+# the placer leaves some of the cells that they pull on in the channel
+settle_strip_cells
+detailed_placement -max_displacement {2000 200}
+
+# The buses between the strips and the tiles, and the few nets from one strip
+# to the other, are driven from strip registers with no repeaters, because a
+# repeater has no row to stand in over the tiles or in the channels. Wide
+# trees (reset, scan enable) keep their buffers in the strips.
+if {$level eq "ddc_top"} {
+    set block [ord::get_db_block]
+    set middle [lindex [lsort -real -decreasing -index 0 [lmap blockage [$block getBlockages] {
+        list [[$blockage getBBox] getDX] [$blockage getBBox]}]] 0 1]
+    set bus_nets 0
+    set bus_drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            continue
+        }
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins > 20} {
+            continue
+        }
+        set west 0
+        set east 0
+        set tile 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "ddc_tile"} {
+                set tile 1
+            }
+            lassign [$inst getLocation] x y
+            if {$x < [$middle xMin]} {
+                set west 1
+            }
+            if {$x > [$middle xMax]} {
+                set east 1
+            }
+        }
+        if {$tile || ($west && $east)} {
+            $net setDoNotTouch 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend bus_drivers [$iterm getInst]
+                }
+            }
+            incr bus_nets
+        }
+    }
+    puts "Unrepeated tile bus and strip-to-strip nets: $bus_nets"
+
+    # An unrepeated net can take no buffer, and repair leaves its driver as
+    # placement sized it, so every buffer, inverter or register that drives
+    # one is made strong enough for about 250 um of wire here. A logic gate
+    # that drives one gets a strong buffer beside it, which then drives the
+    # net: a first routed top had 450 to 740 ps of slew at the far end of
+    # the configuration nets from the west strip to the lanes.
+    set db [ord::get_db]
+    set strong {BUFx[0-9a-z]+ BUFx12f INVx[0-9a-z]+ INVx8 SDFHx[0-9] SDFHx4}
+    set resized 0
+    set buffered 0
+    foreach inst [lsort -unique $bus_drivers] {
+        set name [[$inst getMaster] getName]
+        set matched 0
+        foreach {pattern replacement} $strong {
+            if {[regsub "^${pattern}_" $name "${replacement}_" strong_name]} {
+                set matched 1
+                set master [$db findMaster $strong_name]
+                if {$master ne "NULL" && $strong_name ne $name} {
+                    $inst swapMaster $master
+                    incr resized
+                }
+                break
+            }
+        }
+        if {$matched || ![[$inst getMaster] isCore]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || ![$net isDoNotTouch]} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] \
+                bus_driver_$buffered]
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            set inner [odb::dbNet_create $block bus_driver_${buffered}_in]
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $inner
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+            $net setDoNotTouch 1
+            incr buffered
+        }
+    }
+    puts "Drivers of unrepeated nets made strong: $resized, gates given a strong buffer: $buffered"
+    detailed_placement -max_displacement {2000 200}
+}
+
+estimate_parasitics -placement
+repair_design
+
+# SLVT is capped at 28% of the cells, so every SLVT cell starts as LVT and
+# timing repair brings back only what the paths need
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} lvt_name]} {
+        set lvt_master [$db findMaster $lvt_name]
+        if {$lvt_master ne "NULL"} {
+            $inst swapMaster $lvt_master
+        }
+    }
+}
+repair_timing -setup -setup_margin 0 -max_passes 200 {*}$repair_options
+settle_strip_cells
+detailed_placement -max_displacement {2000 200}
+
+report_worst_slack -max
+report_tns
+
+# Buffers added by repair need their supply pins
+global_connect
+
+write_db $folder/global_place.odb
