@@ -22,12 +22,16 @@ tile_route_01   ddc_tile  sign-off     +169         0           +4.4      0     
 tile_route_02   ddc_tile  sign-off     +287         0           +6.0      0        2,982.5
 top_route_01    ddc_top   global rt.   +14.5        0           +12.2     n/a      4,971.7
 checks_01       both      own checks   n/a          n/a         n/a       n/a      n/a
+top_trials_02   ddc_top   trials       n/a          n/a         n/a       n/a      n/a
+top_route_02    ddc_top   global rt.   -478.1       -80,372.8   -79.0     n/a      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
 ``top_route_01``. The WNS, TNS and hold of ``top_route_01`` are its placed
 figures with the routed tile's views; its routed timing is in its record.
-``tile_route_02`` is the run of ``SIGNOFF PASS ddc_tile``.
+``tile_route_02`` is the run of ``SIGNOFF PASS ddc_tile``. The figures of
+``top_route_02`` are those on global-route parasitics at the end of its
+global routing stage; it was stopped after two passes of detailed routing.
 
 ``make ci`` was run from a fresh clone with an empty ``HOME`` through
 ``.ci/run``, at commit ``28814dc``: 11 passed, 0 failed, in about 7 minutes.
