@@ -176,7 +176,7 @@ top-floorplan: top-synth tile-abstract
 	@$(call run_stage,ddc_top,pins,pdn,$(PROJECT)/flow/common/pins.tcl)
 
 top-place: top-floorplan
-	@$(call run_stage,ddc_top,global_place,pins)
+	@$(call run_stage,ddc_top,global_place,pins,$(PROJECT)/flow/ddc_top/strips.tcl)
 	@$(call run_stage,ddc_top,stitch,global_place)
 	@$(call run_stage,ddc_top,detail_place,stitch)
 	@$(call run_stage,ddc_top,report,detail_place)
@@ -186,12 +186,12 @@ ECO_INPUTS = $(ECO_TCL) $(COMMON_TCL) $(PROJECT)/flow/ddc_top/ddc_top.sdc $(PROJ
 
 top-cts: top-place
 	@$(call run_stage,ddc_top,clone,detail_place)
-	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,cts,clone,$(PROJECT)/flow/ddc_top/hold.tcl)
+	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,cts,clone,$(PROJECT)/flow/ddc_top/hold.tcl $(PROJECT)/flow/ddc_top/strips.tcl)
 
 # The last timing fixes are an ECO on the routed top, one pass in each
 # sign-off mode, and the final database comes from the second
 top-route: top-cts
-	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,global_route,cts,$(PROJECT)/flow/ddc_top/hold.tcl)
+	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,global_route,cts,$(PROJECT)/flow/ddc_top/hold.tcl $(PROJECT)/flow/ddc_top/strips.tcl)
 	@$(call run_stage,ddc_top,detail_route,global_route)
 	@ECO_MODE=func FLOW_CORNERS="slow fast" LEVEL=ddc_top STAGE=eco_func PREVIOUS=detail_route \
 	    $(STAGE) ddc_top eco_func detail_route "$(OPENROAD) $(ECO_TCL)" -- $(ECO_INPUTS)

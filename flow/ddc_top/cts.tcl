@@ -4,6 +4,7 @@
 
 source $::env(PROJECT)/flow/common/views.tcl
 source $::env(PROJECT)/flow/ddc_top/hold.tcl
+source $::env(PROJECT)/flow/ddc_top/strips.tcl
 
 set block [ord::get_db_block]
 
@@ -645,6 +646,7 @@ repair_design
 repair_timing -setup -setup_margin 40 -max_passes 200 -skip_buffer_removal {*}$repair_options
 repair_hold -hold_margin 10 -max_buffer_percent 30
 settle_strip_cells
+home_repeater_trees
 detailed_placement -max_displacement {2000 200}
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(PROJECT)/flow/common/views.tcl
+source $::env(PROJECT)/flow/ddc_top/strips.tcl
 
 set density [dict get {ddc_tile 0.65 ddc_top 0.60} $level]
 
@@ -126,6 +127,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_timing -setup -setup_margin 0 -max_passes 200 {*}$repair_options
 settle_strip_cells
+home_repeater_trees
 detailed_placement -max_displacement {2000 200}
 
 report_worst_slack -max

@@ -4,6 +4,7 @@
 
 source $::env(PROJECT)/flow/common/views.tcl
 source $::env(PROJECT)/flow/ddc_top/hold.tcl
+source $::env(PROJECT)/flow/ddc_top/strips.tcl
 
 set block [ord::get_db_block]
 
@@ -46,6 +47,7 @@ repair_hold -hold_margin 8 -max_buffer_percent 30
 # Moved and new cells are legalised and only their nets routed again
 global_route -start_incremental
 settle_strip_cells
+home_repeater_trees
 detailed_placement -max_displacement {2000 200}
 global_route -end_incremental -congestion_report_file $folder/reports/congestion_repair.rpt
 
