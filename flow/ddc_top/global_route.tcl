@@ -38,14 +38,22 @@ report_worst_slack -min
 # Repair on routed parasitics
 # ------------------------------------------------------------------------------
 
+# Repair keeps the router's data up to date between the two incremental
+# calls. Each step's new cells are settled in their strips and legalised
+# before the next, since a buffer that repair_design puts over the tiles has no
+# row within reach of the legaliser inside repair_hold (DPL-0036 in a run).
+global_route -start_incremental
 repair_design
+settle_strip_cells
+home_repeater_trees
+detailed_placement -max_displacement {2000 200}
 # Setup repair removes no buffer: in the first runs the 232 it took out here
 # were mostly hold buffers, which hold repair then put back
 repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_options
+settle_strip_cells
+home_repeater_trees
+detailed_placement -max_displacement {2000 200}
 repair_hold -hold_margin 8 -max_buffer_percent 30
-
-# Moved and new cells are legalised and only their nets routed again
-global_route -start_incremental
 settle_strip_cells
 home_repeater_trees
 detailed_placement -max_displacement {2000 200}
