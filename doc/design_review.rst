@@ -144,9 +144,10 @@ check that ran and missed is marked as open. The findings are listed below.
      - Write masks are tied high in the wrappers, the SRAM clock pins hang on
        the register tree with an early offset, and up to about 3,000 hold
        buffers are counted in the top's budget.
-     - hold repair after the top's clock tree, 5,158 buffers over the
-       budget of 3,000, and the top's cell count (run ``top_route_01``,
-       listed as open)
+     - hold repair after the top's clock tree: 5,158 buffers in run
+       ``top_route_01``, 2,392 in run ``top_route_03`` with each SRAM on a
+       clock buffer of its own one level above its leaf; the top's cell
+       count (listed as open)
    * - S1
      - A compute reset between a database swath start and its captured swath
        start left that captured swath to be matched with the next database

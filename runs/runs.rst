@@ -24,6 +24,7 @@ top_route_01    ddc_top   global rt.   +14.5        0           +12.2     n/a   
 checks_01       both      own checks   n/a          n/a         n/a       n/a      n/a
 top_trials_02   ddc_top   trials       n/a          n/a         n/a       n/a      n/a
 top_route_02    ddc_top   global rt.   -478.1       -80,372.8   -79.0     n/a      n/a
+top_route_03    ddc_top   clock tree   +28.5        0           +10.0     n/a      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -32,6 +33,8 @@ figures with the routed tile's views; its routed timing is in its record.
 ``tile_route_02`` is the run of ``SIGNOFF PASS ddc_tile``. The figures of
 ``top_route_02`` are those on global-route parasitics at the end of its
 global routing stage; it was stopped after two passes of detailed routing.
+Those of ``top_route_03`` are placement estimates at the end of its tree
+stage; its global routing stage crashed in hold repair.
 
 ``make ci`` was run from a fresh clone with an empty ``HOME`` through
 ``.ci/run``, at commit ``28814dc``: 11 passed, 0 failed, in about 7 minutes.

@@ -18,14 +18,15 @@ RVT and SLVT cells in three colours. The placed top is in
 ## Status
 
 The design is **not signed off**. `ddc_tile` passes `signoff` in full
-(`SIGNOFF PASS ddc_tile`, run `tile_route_02`, figures in
-`runs/signoff.csv`). `ddc_top` is placed with the routed tile's views at
-+14.5 ps WNS, has its clock trees and a global route without overflow, but
-its detailed routing had not converged when these figures were taken, so no
-routed top, top GDS or top sign-off run exists yet (run `top_route_01`). The
-project's own open items are listed in `signoff/pending`. The figures below
-come from the runs named in the table, on the commit that adds run
-`top_route_01`.
+(`SIGNOFF PASS ddc_tile`, run `tile_route_02`, reproduced on a rebuild,
+figures in `runs/signoff.csv`). `ddc_top` places and has its clock trees
+(run `top_route_03`: +28.5 ps setup and +10.0 ps hold on placement
+estimates, 2,392 hold buffers), but no routed top exists: its global routing
+stage crashed in hold repair, and an earlier run (`top_route_02`) was stopped
+in detailed routing. There is no top GDS and no top sign-off run, and
+`make signoff` has not been run from a clean checkout. The project's own open
+items are listed in `signoff/pending`. The figures below come from the runs
+named in the table.
 
 The table below gives each target of the specification against its measured
 figure.
@@ -33,12 +34,12 @@ figure.
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
 | Compute clock, setup at SS | 1.0 GHz | tile +287 ps (sign-off, routed); top +14.5 ps placed, routed views of the tile | `tile_route_02`, `top_route_01` |
-| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off, routed); top not routed | `tile_route_02` |
+| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off, routed); top +10.0 ps after its tree, placement estimates, not routed | `tile_route_02`, `top_route_03` |
 | Throughput | >= 7.3 pixels per cycle | 7.31 | `ddc_top_tb +test=workload` |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
 | Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels | `function_01`, `tile_route_02` |
 | Tile cells | about 23,000 | 18,022 synthesized, 20,244 routed (1,802 hold buffers, 17 clones) | `tile_route_02` |
-| Top cells | about 18,000 | 30,350 synthesized, 39,419 after global routing | `top_route_01` |
+| Top cells | about 18,000 | 30,350 synthesized, 30,915 placed, 2,392 hold buffers after the tree | `top_route_03` |
 | SLVT share | <= 28% | tile 7.7% routed, top 0.2% placed | `tile_route_02`, `top_route_01` |
 | Tile utilization | 60% | 54.6% routed | `tile_route_02` |
 | Channels | <= 10 um | 9.99 um between the tile rows, 10.008 um between the columns (9.972 um in the floorplan since, not yet placed) | `checks_01` |
