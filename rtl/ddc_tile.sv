@@ -199,8 +199,16 @@ module ddc_tile #(
         end
     end
 
-    // The top writes only the bank that the window in stage 1 does not use
-    bank_in_use : assert property (@(posedge clk) !rst_n || !stage00_coef_write || stage00_coef_bank != stage01_bank);
+    // The top writes only the bank that the window in stage 1 does not use.
+    // The check waits for a first reset, because the tile's reset comes
+    // through the top's synchroniser and random start states hold none.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) reset_seen <= 1'b1;
+    end
+
+    bank_in_use : assert property (@(posedge clk) !reset_seen || !rst_n || !stage00_coef_write || stage00_coef_bank != stage01_bank);
 
     // ------------------------------------------------------------------------
     // Stage 2: coefficient select and carry-save tap products

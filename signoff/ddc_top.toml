@@ -1,4 +1,4 @@
-include = "signoff/ddc_top.limits.toml"
+include = ["signoff/ddc_top.limits.toml", "signoff/ddc_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -20,35 +20,8 @@ lef = "build/ddc_tile/ddc_tile.lef"
 gds = "build/ddc_tile/final.gds"
 lib = { slow = "build/ddc_tile/ddc_tile_slow.lib", typical = "build/ddc_tile/ddc_tile_typical.lib", fast = "build/ddc_tile/ddc_tile_fast.lib" }
 
-# Static IR drop is measured from bumps on the M9 mesh. Each rail has a bump
-# every 43.2 um in both directions (every second M9 strap of its net, and
-# every second M8 strap across), and the two rails' bump arrays are offset by
-# half a pitch.
-[power]
-sources.VDD = [
-    ["M9", 5.2, 21.6], ["M9", 48.4, 21.6], ["M9", 91.6, 21.6], ["M9", 134.8, 21.6],
-    ["M9", 178.0, 21.6], ["M9", 221.2, 21.6], ["M9", 264.4, 21.6], ["M9", 307.6, 21.6],
-    ["M9", 5.2, 64.8], ["M9", 48.4, 64.8], ["M9", 91.6, 64.8], ["M9", 134.8, 64.8],
-    ["M9", 178.0, 64.8], ["M9", 221.2, 64.8], ["M9", 264.4, 64.8], ["M9", 307.6, 64.8],
-    ["M9", 5.2, 108.0], ["M9", 48.4, 108.0], ["M9", 91.6, 108.0], ["M9", 134.8, 108.0],
-    ["M9", 178.0, 108.0], ["M9", 221.2, 108.0], ["M9", 264.4, 108.0], ["M9", 307.6, 108.0],
-    ["M9", 5.2, 151.2], ["M9", 48.4, 151.2], ["M9", 91.6, 151.2], ["M9", 134.8, 151.2],
-    ["M9", 178.0, 151.2], ["M9", 221.2, 151.2], ["M9", 264.4, 151.2], ["M9", 307.6, 151.2],
-    ["M9", 5.2, 194.4], ["M9", 48.4, 194.4], ["M9", 91.6, 194.4], ["M9", 134.8, 194.4],
-    ["M9", 178.0, 194.4], ["M9", 221.2, 194.4], ["M9", 264.4, 194.4], ["M9", 307.6, 194.4],
-]
-sources.VSS = [
-    ["M9", 23.6, 43.2], ["M9", 66.8, 43.2], ["M9", 110.0, 43.2], ["M9", 153.2, 43.2],
-    ["M9", 196.4, 43.2], ["M9", 239.6, 43.2], ["M9", 282.8, 43.2], ["M9", 326.0, 43.2],
-    ["M9", 23.6, 86.4], ["M9", 66.8, 86.4], ["M9", 110.0, 86.4], ["M9", 153.2, 86.4],
-    ["M9", 196.4, 86.4], ["M9", 239.6, 86.4], ["M9", 282.8, 86.4], ["M9", 326.0, 86.4],
-    ["M9", 23.6, 129.6], ["M9", 66.8, 129.6], ["M9", 110.0, 129.6], ["M9", 153.2, 129.6],
-    ["M9", 196.4, 129.6], ["M9", 239.6, 129.6], ["M9", 282.8, 129.6], ["M9", 326.0, 129.6],
-    ["M9", 23.6, 172.8], ["M9", 66.8, 172.8], ["M9", 110.0, 172.8], ["M9", 153.2, 172.8],
-    ["M9", 196.4, 172.8], ["M9", 239.6, 172.8], ["M9", 282.8, 172.8], ["M9", 326.0, 172.8],
-    ["M9", 23.6, 216.0], ["M9", 66.8, 216.0], ["M9", 110.0, 216.0], ["M9", 153.2, 216.0],
-    ["M9", 196.4, 216.0], ["M9", 239.6, 216.0], ["M9", 282.8, 216.0], ["M9", 326.0, 216.0],
-]
+# Static IR drop is measured from the bumps that scripts/bump_sources.py
+# writes beside this file
 
 # Scan ports and the shift mode, beside the specification's budgets
 [[timing.port]]

@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "ECO: [dict size $touched] nets touched, every net routed again"
+puts "ECO: [dict size $touched] nets touched"
 
 global_route -end_incremental
 global_connect
@@ -102,14 +102,19 @@ if {[info procs long_nets] ne "" && [dict size $touched] > 0} {
     }
 }
 
-# Detailed routing on top of the routed nets broke 452 nets' connectivity
-# and then crashed (segmentation fault in the router) in run top_route_04,
-# so once anything changed every signal wire goes and all nets are routed
-# again along their guides. This comes after the incremental route, so that
-# only the touched nets get new guides
+# Only the touched nets lose their wires and are routed again. Where that
+# fails (DRT-1231 on untouched nets, or the crash of run top_route_04 after
+# 452 nets lost connectivity), the stage is run again with ECO_REROUTE=all:
+# every signal wire goes, all nets are routed again along their guides, and
+# the router stops after a bounded number of passes, so that the stage ends
+# and any marker left is judged by sign-off
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 if {[dict size $touched] > 0} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
+            continue
+        }
+        if {!$reroute_all && ![dict exists $touched [$net getName]]} {
             continue
         }
         set wire [$net getWire]
@@ -127,7 +132,12 @@ if {[dict size $touched] > 0} {
 if {[dict size $touched] > 0} {
     set top_layer [dict get {ddc_tile M5 ddc_top M7} $level]
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-    detailed_route -output_drc $folder/reports/eco_drc.rpt -verbose 1
+    if {$reroute_all} {
+        detailed_route -output_drc $folder/reports/eco_drc.rpt -verbose 1 -droute_end_iter 24
+    } elseif {[catch {detailed_route -output_drc $folder/reports/eco_drc.rpt -verbose 1} message]} {
+        puts "ECO: routing the touched nets failed: $message"
+        exit 1
+    }
 
     if {![design_is_routed]} {
         error "ECO: unrouted nets remain"

@@ -189,15 +189,18 @@ top-cts: top-place
 	@$(call run_stage,ddc_top,clone,detail_place)
 	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,cts,clone,$(PROJECT)/flow/ddc_top/hold.tcl $(PROJECT)/flow/ddc_top/strips.tcl)
 
+# An ECO routes its touched nets again, and every net where that fails
+ECO_ROUTE = $(OPENROAD) $(ECO_TCL) || ECO_REROUTE=all $(OPENROAD) $(ECO_TCL)
+
 # The last timing fixes are an ECO on the routed top, one pass in each
 # sign-off mode, and the final database comes from the second
 top-route: top-cts
 	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,global_route,cts,$(PROJECT)/flow/ddc_top/hold.tcl $(PROJECT)/flow/ddc_top/strips.tcl $(PROJECT)/flow/ddc_top/long_nets.tcl)
 	@$(call run_stage,ddc_top,detail_route,global_route)
 	@ECO_MODE=func FLOW_CORNERS="slow fast" LEVEL=ddc_top STAGE=eco_func PREVIOUS=detail_route \
-	    $(STAGE) ddc_top eco_func detail_route "$(OPENROAD) $(ECO_TCL)" -- $(ECO_INPUTS)
+	    $(STAGE) ddc_top eco_func detail_route "$(ECO_ROUTE)" -- $(ECO_INPUTS)
 	@ECO_MODE=shift FLOW_CORNERS="slow fast" LEVEL=ddc_top STAGE=eco_shift PREVIOUS=eco_func \
-	    $(STAGE) ddc_top eco_shift eco_func "$(OPENROAD) $(ECO_TCL)" -- $(ECO_INPUTS)
+	    $(STAGE) ddc_top eco_shift eco_func "$(ECO_ROUTE)" -- $(ECO_INPUTS)
 	@$(call run_stage,ddc_top,final,eco_shift)
 
 top-gds: top-route tile-gds

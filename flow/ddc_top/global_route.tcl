@@ -67,8 +67,16 @@ settle_and_legalise
 # were mostly hold buffers, which hold repair then put back
 repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_options
 settle_and_legalise
-repair_hold -hold_margin 8 -max_buffer_percent 30
-settle_and_legalise $folder/reports/congestion_repair.rpt
+# Settling moved 332 of the 392 hold buffers into the strips in run
+# top_route_06, and hold fell from +8 to -64 ps, so hold is repaired again
+# after each settle
+for {set round 1} {$round <= 3} {incr round} {
+    repair_hold -hold_margin 8 -max_buffer_percent 30
+    settle_and_legalise $folder/reports/congestion_repair.rpt
+    if {[sta::worst_slack_cmd min] >= 0.0} {
+        break
+    }
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max

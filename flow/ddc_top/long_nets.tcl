@@ -23,8 +23,12 @@
 set ::long_nets_script [file normalize [info script]]
 
 # A long net: a signal net of two pins or more, off the clock network, whose
-# pins span at least $threshold um (half perimeter)
-proc long_nets {{threshold 60.0}} {
+# pins span at least $threshold um (half perimeter). With the 1,075 nets from
+# 60 um lifted, detailed routing of run top_route_06 began at 51,290 markers,
+# mostly shorts and end-of-line keep-outs on M5 and M6 where the nets climb,
+# and was still at 188 after eleven passes. From 150 um about half of them
+# are lifted, every net that crosses the tile array among them.
+proc long_nets {{threshold 150.0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set names {}

@@ -15,15 +15,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Rails exist only in the strips, since rows do. The M8 and M9 mesh carries the
-# supply pins.
+# supply pins. M9 is thin (0.4 ohm a square at sign-off) and no wider than
+# 2 um, so its straps stand close: with 1.6 um every 21.6 um, run top_route_04
+# read 8.2% of static drop against 1.75%. scripts/bump_sources.py repeats the
+# M9 geometry.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 3.6   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 3.6   -pitch 10.8 -offset 2.0
 
 # pdngen's own via arrays break the deck's cut spacing from V6 upward, so the
 # upper connections get an explicit cut pitch
