@@ -627,6 +627,80 @@ if {$level eq "ddc_top"} {
         }
     }
 
+    # Port registers. Sign-off holds the registers on the clk ports' paths
+    # within 50 ps of their mean arrival. At the tree of run top_route_06 the
+    # west strip's input registers lay 26 ps ahead of that mean and the
+    # output registers behind their gate 12 to 18 ps after it, and once
+    # routed (run top_route_04) the inputs were up to 68 ps ahead. Each group
+    # that clocks port registers is brought to within half a stage of their
+    # mean here, with the same delay stages.
+    proc port_clock_pins {} {
+        set ports [get_ports {db_* cap_* defect_*}]
+        set pins {}
+        foreach path [find_timing_paths -from $ports -group_path_count 10000 -endpoint_path_count 1] {
+            lappend pins [get_full_name [get_property $path endpoint]]
+        }
+        foreach path [find_timing_paths -to $ports -group_path_count 10000 -endpoint_path_count 1] {
+            lappend pins [get_full_name [get_property $path startpoint]]
+        }
+        set clock_pins [dict create]
+        foreach pin [lsort -unique $pins] {
+            dict set clock_pins [file dirname $pin]/CLK 1
+        }
+        return $clock_pins
+    }
+
+    for {set round 1} {$round <= 3} {incr round} {
+        set port_pins [port_clock_pins]
+        set grouped [dict create]
+        dict for {name group} [sink_groups] {
+            set pins {}
+            foreach pin [lindex $group 1] {
+                if {[dict exists $port_pins [get_full_name $pin]]} {
+                    lappend pins $pin
+                }
+            }
+            if {[llength $pins] > 0} {
+                dict set grouped $name [list [lindex $group 0] $pins]
+            }
+        }
+        set all_pins {}
+        dict for {name group} $grouped {
+            lappend all_pins {*}[lindex $group 1]
+        }
+        set port_mean [mean_arrival $all_pins]
+        set changed 0
+        set offsets {}
+        dict for {name group} $grouped {
+            lassign $group input pins
+            set offset [expr {[mean_arrival $pins] - $port_mean}]
+            lappend offsets $offset
+            set key group_[string map {/ _ \[ _ \] _ $ _} $name]
+            if {![dict exists $chains $key]} {
+                set inst [$block findInst $name]
+                lassign [$inst getLocation] x y
+                dict set chains $key [list $input 0 $x [expr {$y - 0.27 * $dbu}]]
+            }
+            if {$offset <= -0.5 * $stage_delay} {
+                for {set stages [expr {round(-$offset / $stage_delay)}]} {$stages > 0} {incr stages -1} {
+                    add_delay_stage $key
+                    incr changed
+                }
+            } elseif {$offset >= 0.5 * $stage_delay && [lindex [dict get $chains $key] 1] > 0} {
+                remove_delay_stage $key
+                incr changed
+            }
+        }
+        set offsets [lsort -real $offsets]
+        puts [format "Clock: port round %d, %d registers in %d groups, mean %.1f ps, offsets %.1f to %.1f; %d stages changed" \
+            $round [llength $all_pins] [dict size $grouped] $port_mean [lindex $offsets 0] [lindex $offsets end] $changed]
+        if {$changed == 0} {
+            break
+        }
+        settle_strip_cells
+        detailed_placement -max_displacement {2000 200}
+        estimate_parasitics -placement
+    }
 }
 
 # ------------------------------------------------------------------------------
