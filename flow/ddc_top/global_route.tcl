@@ -63,17 +63,20 @@ proc settle_and_legalise {{report {}}} {
 
 repair_design
 settle_and_legalise
-# Setup repair removes no buffer: in the first runs the 232 it took out here
-# were mostly hold buffers, which hold repair then put back
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_options
-settle_and_legalise
-# Settling moved 332 of the 392 hold buffers into the strips in run
-# top_route_06, and hold fell from +8 to -64 ps, so hold is repaired again
-# after each settle
+# Setup and hold repair alternate, each followed by a settle, until both are
+# met. Setup repair removes no buffer: in the first runs the 232 it took out
+# here were mostly hold buffers, which hold repair then put back. Hold repair
+# moved 61 of the tree's hold buffers into the channel on a trial of this
+# run's tree database, and settling them back cost setup: in run top_route_07,
+# with one setup repair ahead of three hold rounds, setup ended at -341.7 ps.
+# The same trial with alternating repairs met both in two rounds (+10.8 ps
+# setup, +7.7 ps hold, at 3 threads).
 for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_options
+    settle_and_legalise
     repair_hold -hold_margin 8 -max_buffer_percent 30
     settle_and_legalise $folder/reports/congestion_repair.rpt
-    if {[sta::worst_slack_cmd min] >= 0.0} {
+    if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0} {
         break
     }
 }
