@@ -122,7 +122,9 @@ check that ran and missed is marked as open. The findings are listed below.
        violations (runs ``top_route_04`` and ``top_route_05``); open: the
        unrepeated nets between the strips break the slew limit on the
        routed top (400 pins in sign-off on a copy, run ``top_route_04``;
-       455 with their guides on M6 and M7, run ``top_route_05``)
+       455 with their guides on M6 and M7, run ``top_route_05``; 342 with
+       the nets over 150 um on M6 and M7, worst 586 ps on scan-enable pins,
+       run ``top_route_07``)
    * - R11
      - A scan flip-flop at the slow corner takes 97 to 125 ps from clock to
        output in RVT, and about 30 ps of skew was left out, so a stage with
@@ -191,7 +193,10 @@ check that ran and missed is marked as open. The findings are listed below.
      - Each tile's power from its own run is applied at its M5 supply pins,
        which is what the sign-off configuration does for a hardened block.
      - IR drop of ``ddc_tile`` in its sign-off run (run ``tile_route_02``);
-       planned: IR drop check of the ``ddc_top`` sign-off run
+       IR drop of the routed ``ddc_top`` by ``signoff --only`` with the tiles'
+       power applied, 8.23% on a copy (run ``top_route_04``) and 3.03% with
+       the denser mesh (run ``top_route_07``), listed as open; planned: the
+       check in a full sign-off run of ``ddc_top``
    * - S5
      - With the clock gates' test enable on ``test_mode``, every gate stayed
        open through capture, so no capture cycle tested a gate enable.
