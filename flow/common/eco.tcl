@@ -102,13 +102,13 @@ if {[info procs long_nets] ne "" && [dict size $touched] > 0} {
     }
 }
 
-# Only the touched nets lose their wires and are routed again. Where that
-# fails (DRT-1231 on untouched nets, or the crash of run top_route_04 after
-# 452 nets lost connectivity), the stage is run again with ECO_REROUTE=all:
-# every signal wire goes, all nets are routed again along their guides, and
-# the router stops after a bounded number of passes, so that the stage ends
-# and any marker left is judged by sign-off
-set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+# Every signal wire goes and all nets are routed again along their guides,
+# the router bounded at 24 passes, so that the stage ends and any marker left
+# is judged by sign-off. Routing only the touched nets again does not work
+# here: in run top_route_07 the router's track assignment took every net
+# over the kept wires, and its first pass counted 1,021,122 markers before it
+# was stopped. ECO_REROUTE=touched still selects that way, for trials.
+set reroute_all [expr {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "touched")}]
 if {[dict size $touched] > 0} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} {

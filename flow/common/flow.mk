@@ -189,8 +189,7 @@ top-cts: top-place
 	@$(call run_stage,ddc_top,clone,detail_place)
 	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,cts,clone,$(PROJECT)/flow/ddc_top/hold.tcl $(PROJECT)/flow/ddc_top/strips.tcl)
 
-# An ECO routes its touched nets again, and every net where that fails
-ECO_ROUTE = $(OPENROAD) $(ECO_TCL) || ECO_REROUTE=all $(OPENROAD) $(ECO_TCL)
+ECO_ROUTE = $(OPENROAD) $(ECO_TCL)
 
 # The last timing fixes are an ECO on the routed top, one pass in each
 # sign-off mode, and the final database comes from the second
