@@ -29,6 +29,7 @@ top_route_04    ddc_top   routed       -50.7        n/a         -29.3     0     
 top_route_05    ddc_top   routed       -54.3        n/a         -99.7     0        n/a
 top_route_06    ddc_top   global rt.   +0.43        0           -64.0     188      n/a
 top_route_07    ddc_top   routed       -293.3       n/a         -84.8     0        n/a
+top_route_08    ddc_top   routed       -166.2       n/a         -59.2     0        n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -48,7 +49,8 @@ stopped when it did not converge. ``top_route_06`` gives global-route
 figures; its detailed routing was stopped at 188 violations.
 Those of ``top_route_07`` come from ``signoff --only`` on its
 detailed-routed database without the ECO, in the clean clone of
-``make signoff``, whose ECO was stopped.
+``make signoff``, whose ECO was stopped, and so do those of
+``top_route_08``.
 
 ``make ci`` was run from a fresh clone with an empty ``HOME`` through
 ``.ci/run``, at commit ``28814dc``: 11 passed, 0 failed, in about 7 minutes.

@@ -20,13 +20,14 @@ RVT and SLVT cells in three colours. The placed top is in
 The design is **not signed off**. `ddc_tile` passes `signoff` in full
 (`SIGNOFF PASS ddc_tile`, run `tile_route_02`, reproduced on a rebuild,
 figures in `runs/signoff.csv`). `ddc_top` routes to 0 violations (runs
-`top_route_04`, `top_route_05` and `top_route_07`), but its ECO stage has
+`top_route_04`, `top_route_05`, `top_route_07` and `top_route_08`), but its ECO stage has
 not completed, so the flow has no final top database or GDS and `ddc_top`
 has no full sign-off run of its own. `signoff` on a copy of the routed top
 without the ECO (run `top_route_04`) failed gatesim, ir, slack, clocks and
 electrical, and passed the other checks, DRC and LVS among them. On the
-routed top of run `top_route_07`, `signoff --only` read 3.03% of IR drop and
-still failed slack, clocks and electrical; the gatesim fault is fixed in the
+routed tops of runs `top_route_07` and `top_route_08`, `signoff --only` read
+3.03% of IR drop and still failed slack, clocks and electrical (setup
+-166.2 ps, hold -59.2 ps in `top_route_08`); the gatesim fault is fixed in the
 tile's RTL and passed 22 of 22 on the copy. `make signoff` from a clean
 clone routed the top and was stopped in the top's ECO. The project's own
 open items, each with its figure, are in `signoff/pending`. The figures
@@ -37,8 +38,8 @@ figure.
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +287 ps (sign-off, routed); top -293.3 ps routed, without the ECO | `tile_route_02`, `top_route_07` |
-| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off, routed); top -84.8 ps routed, without the ECO | `tile_route_02`, `top_route_07` |
+| Compute clock, setup at SS | 1.0 GHz | tile +287 ps (sign-off, routed); top -166.2 ps routed, without the ECO | `tile_route_02`, `top_route_08` |
+| Hold at FF | 8 ps uncertainty | tile +6.0 ps (sign-off, routed); top -59.2 ps routed, without the ECO | `tile_route_02`, `top_route_08` |
 | Throughput | >= 7.3 pixels per cycle | 7.31 | `ddc_top_tb +test=workload` |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
 | Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels | `function_01`, `tile_route_02` |
