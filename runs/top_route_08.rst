@@ -64,6 +64,5 @@ port registers' mean. Both come from the east clock branch described in
 the record of ``top_route_07``, which this run does not change. In the
 ECO's extraction of this run the net that feeds ``clk_branch_east_buf``
 (``net6399``, from ``wire6403``) has 7,184 ohm and 59.6 fF in its 66
-resistor segments, about 24 ohm/um over the 300 um, so the branch runs on
-thin layers at the default width. The worst
-slews are scan-enable pins in ``u_prediction_rows``.
+resistor segments, about 24 ohm/um over the 300 um, at the default
+width. The worst slews are scan-enable pins in ``u_prediction_rows``.
