@@ -53,6 +53,7 @@ detailed-routed database without the ECO, in the clean clone of
 ``top_route_08``.
 
 ``make ci`` was run from a fresh clone with an empty ``HOME`` through
-``.ci/run``, at commit ``28814dc``: 11 passed, 0 failed, in about 7 minutes.
+``.ci/run``, at commit ``8a9bbec``: 11 passed, 0 failed, in about 12 minutes
+beside other jobs.
 An earlier run, on the commit that added ``top_place_02``, took about 17
 minutes.
