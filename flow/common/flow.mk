@@ -193,8 +193,10 @@ ECO_ROUTE = $(OPENROAD) $(ECO_TCL)
 
 # The last timing fixes are one ECO on the routed top, in the flow's own mode:
 # func clocks with scan_enable free, so that its hold repair also covers the
-# shift paths. TOP_ECO=0 makes the final database from the routed one.
-TOP_ECO ?= 1
+# shift paths. Its reroute has not yet been seen to converge on the top
+# (runs/top_route_09), so the default makes the final database from the
+# routed one; TOP_ECO=1 adds the ECO stage.
+TOP_ECO ?= 0
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),eco,detail_route)
 
 top-route: top-cts

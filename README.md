@@ -75,7 +75,7 @@ size with a 1.5 times allowance. This is listed in `signoff/pending`.
 |---------|------|
 | `make ci` | the test command (`.ci/run` calls it): function checks of both levels, the tile through global placement, early sign-off of both levels, floorplan and Vt checks |
 | `make signoff` | both levels from the checkout to GDS, `signoff` on each, then the own checks; takes hours |
-| `make route`, `make views` | both levels to GDS, the top with one ECO pass on its routed database (`TOP_ECO=0` leaves it out); the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) under `build/views` |
+| `make route`, `make views` | both levels to GDS; `TOP_ECO=1` adds one ECO pass on the top's routed database, off by default since its reroute has not converged; the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) under `build/views` |
 | `make check-floorplan`, `make check-vt`, `make check-bumps`, `make stage-slack`, `make clock-report`, `make scan-flush`, `make reset-x`, `make flat-timing` | the own checks |
 | `make vectors` | rewrites the generated vectors in `tests/cases` from the model |
 
