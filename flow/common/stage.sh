@@ -7,6 +7,8 @@
 #
 # The key of a stage is a hash of its input files, its settings and the key of
 # the stage before it, so a change reruns that stage and every later one.
+# Files are named relative to the project, so that a copy of the project and
+# its build in another folder keeps its keys.
 
 set -e
 
@@ -24,7 +26,7 @@ mkdir -p "$folder/logs"
 key=$(
     {
         for file in "$@"; do
-            printf '%s\n' "$file"
+            printf '%s\n' "${file#"$PROJECT"/}"
             cat "$file"
         done
         if [ "$previous" != "-" ]; then
