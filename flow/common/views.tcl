@@ -90,9 +90,12 @@ if {$level eq "ddc_top"} {
 }
 
 # From the clock tree on, setup repair in the tile works to a margin of
-# 280 ps. The bank-select stage otherwise ends about 220 ps below the gain
+# 300 ps. The bank-select stage otherwise ends about 220 ps below the gain
 # stages, and every arithmetic stage must end within 120 ps of every other.
-set setup_margin [dict get {ddc_tile 280 ddc_top 10} $level]
+# At 280 ps the tile of commit 991b896 spread its stages by 125.7 ps, set by
+# stage 13 (413.9 ps) against stage 02 (288.2 ps); at 300 ps a trial on the
+# same clone database spread them by 104.2 ps (trial record tile_trials_01).
+set setup_margin [dict get {ddc_tile 300 ddc_top 10} $level]
 
 # The top's strips fill densest where the channel meets them, as the cells
 # that the placer leaves in the channel are settled at its mouth. Two sites
