@@ -416,8 +416,8 @@ proc mean_arrival {pins} {
 
 # Placement estimates give every clock net the M5 rate and ignore the wide
 # rule, so the east feed's delay is measured once more at the rate of its
-# rule on M4, where global routing takes it, and the difference is added to
-# every group behind the east branch
+# rule on M6, where the long nets' routing session takes it (long_nets.tcl),
+# and the difference is added to every group behind the east branch
 proc east_feed_delay {} {
     global east_feed
     set driver ""
@@ -432,7 +432,7 @@ proc east_feed_delay {} {
 }
 
 proc east_correction {} {
-    set_wire_rc -clock -resistance [expr {2.03083e-02 * 0.024 / 0.12}] -capacitance 1.89434e-01
+    set_wire_rc -clock -resistance [expr {1.18619e-02 * 0.032 / 0.16}] -capacitance 1.76146e-01
     estimate_parasitics -placement
     set wide [east_feed_delay]
     set_wire_rc -clock -layer M5

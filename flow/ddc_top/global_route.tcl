@@ -71,6 +71,11 @@ settle_and_legalise
 # with one setup repair ahead of three hold rounds, setup ended at -341.7 ps.
 # The same trial with alternating repairs met both in two rounds (+10.8 ps
 # setup, +7.7 ps hold, at 3 threads).
+#
+# Setup repair here works to 40 ps, as at the tree: in the routed trial of
+# records top_trials_03 the worst lane path (stage 3 to stage 4 of u_lane_2)
+# read -46 ps at the end of this stage and -120 ps once routed and extracted.
+set setup_margin 40
 for {set round 1} {$round <= 3} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_options
     settle_and_legalise
@@ -80,6 +85,21 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
+
+# Hold repair puts its buffers beside the pin that needs them, and at a tile
+# pin that stands in the channel, so the settle moves them to the driver's
+# strip, where the last of them drives the long net: in the routed trial of
+# records top_trials_03, 90 of the 174 nets over the slew limit had a BUFx2
+# hold buffer driving 160 to 290 um. Each weak driver of a long net now gets
+# a strong buffer beside it, which keeps the hold buffers' delay.
+# The new cells go in inside an incremental route, as the router's callbacks
+# fail on a net made outside one (signal 11 in addDirtyNet, in a trial).
+global_route -start_incremental
+buffer_weak_long_drivers
+settle_strip_cells
+home_repeater_trees
+detailed_placement -max_displacement {2000 200}
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -91,7 +111,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 global_connect
 
 # The slews above still see the long nets on their M2 routes. Their guides
-# now move to M6 and M7, which detailed routing follows.
+# now move to M6 and M7, which detailed routing follows. They keep the
+# minimum width: with the longest of them (167 nets of 270 um or more, or
+# 420 of 200 um or more) on a rule of 0.16 um, the long nets' routing session
+# stopped with GRT-0228 (edge usage 906 and 910 against the router's limit of
+# 800) in trials.
 lift_long_nets $folder
 
 write_guides $folder/global_route.guide

@@ -57,10 +57,72 @@ proc long_nets {{threshold 150.0}} {
     return $names
 }
 
+# The trunk's nets that cross the die: the feed of the east branch and the
+# two nets from the channel's drivers to the tile clock pins. The global
+# router put the east feed on M2 in the channel despite its clock layers: in
+# the routed trial of records top_trials_03 it ran 252 um there at minimum
+# width (8,065 ohm extracted), and the east strip's clock came about 100 ps
+# later than the tree's balance had allowed for. Lifted with the long nets,
+# the feed takes its wide rule on M6 and M7.
+proc trunk_clock_nets {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach {inst_name term} {clk_branch_east_buf A clk_tile_west_root Y clk_tile_east_root Y} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm $term] getNet]
+        if {$net eq "NULL"} {
+            error "Long nets: $inst_name/$term has no net"
+        }
+        lappend names [$net getName]
+    }
+    return $names
+}
+
+# The drivers of long nets. Placement makes each one strong
+# (global_place.tcl), but later hold buffers come to drive some of them.
+# Every buffer or inverter weaker than the strong sizes there, and every
+# logic gate, that drives a long net gets a BUFx12f beside it, which then
+# drives the net; a tile's output pin is left as the tile drives it.
+proc buffer_weak_long_drivers {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set strong_master [$db findMaster BUFx12f_ASAP7_75t_L]
+    set added 0
+    foreach name [long_nets] {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![[$inst getMaster] isCore] || [regexp {^(BUFx(12f|16f|24)|INVx(8|11|13)|SDFH)} $master]} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block $strong_master long_driver_$added]
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            set inner [odb::dbNet_create $block long_driver_${added}_in]
+            set touch [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $inner
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+            $net setDoNotTouch $touch
+            incr added
+        }
+    }
+    puts "Long nets: $added weak drivers given a strong buffer"
+}
+
 proc lift_long_nets {folder {nets {}}} {
     set block [ord::get_db_block]
     if {[llength $nets] == 0} {
-        set nets [long_nets]
+        set nets [concat [long_nets] [trunk_clock_nets]]
     }
     set list_file  $folder/long_nets.txt
     set guide_file $folder/long_nets.guides
@@ -106,7 +168,7 @@ proc lift_long_nets {folder {nets {}}} {
         incr replaced
     }
     file delete -force $db_file
-    puts "Long nets: $replaced routed on M6 and above"
+    puts "Long nets: $replaced routed on M6 and above, [llength [trunk_clock_nets]] of them the trunk's clock nets"
 }
 
 # ------------------------------------------------------------------------------
@@ -121,9 +183,9 @@ if {[info exists ::env(LONG_NETS_DB)] && ![info exists ::long_nets_child]} {
     set names [split [string trim [read $handle]] \n]
     close $handle
 
-    # The long nets alone, on the layers above the tiles; each keeps its
-    # via stack down to its pins
-    set_routing_layers -signal M6-M7 -clock M4-M7
+    # The long nets alone, on the layers above the tiles, the trunk's clock
+    # nets too; each keeps its via stack down to its pins
+    set_routing_layers -signal M6-M7 -clock M6-M7
     set_global_routing_layer_adjustment M6-M7 0.20
     # Each listed net is handed to the router as a database net, since a name
     # with escaped brackets does not match in get_nets, and its old guides go
