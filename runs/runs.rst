@@ -33,6 +33,7 @@ top_route_08    ddc_top   routed       -166.2       n/a         -59.2     0     
 tile_route_03   ddc_tile  sign-off     +263.4       0           +2.8      0        2,949.2
 top_route_09    ddc_top   sign-off     -166.2       -3,056      -59.2     0        5,451.4
 top_trials_03   ddc_top   trials       n/a          n/a         n/a       n/a      n/a
+tile_trials_01  ddc_tile  sign-off *   +276.1       0           +5.8      n/a      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -68,3 +69,11 @@ minutes.
 
 ``make ci`` ran again from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``68ae2da``: 11 passed, 0 failed.
+
+``tile_trials_01`` is a trial of the tile from its clone stage with the
+setup margin of commit ``756b995``; its figures come from ``signoff --only
+clocks,slack,electrical,power,ir`` (marked with an asterisk), and DRC and
+the other items were not run.
+
+``make ci`` ran from a fresh clone with an empty ``HOME`` through
+``.ci/run`` at commit ``e555796``: 11 passed, 0 failed, beside other jobs.
