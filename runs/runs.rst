@@ -34,6 +34,7 @@ tile_route_03   ddc_tile  sign-off     +263.4       0           +2.8      0     
 top_route_09    ddc_top   sign-off     -166.2       -3,056      -59.2     0        5,451.4
 top_trials_03   ddc_top   trials       n/a          n/a         n/a       n/a      n/a
 tile_trials_01  ddc_tile  sign-off *   +276.1       0           +5.8      n/a      n/a
+signoff_01      ddc_tile  sign-off     +259.1       0           +6.0      0        2,953.4
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -74,6 +75,10 @@ minutes.
 setup margin of commit ``756b995``; its figures come from ``signoff --only
 clocks,slack,electrical,power,ir`` (marked with an asterisk), and DRC and
 the other items were not run.
+
+``signoff_01`` is ``make signoff`` from a clean clone (commit ``991b896``):
+the tile's figures are its full sign-off run, which passed; the top was
+stopped in detailed routing at 4 violations and has no row.
 
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``e555796``: 11 passed, 0 failed, beside other jobs.
