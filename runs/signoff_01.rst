@@ -28,7 +28,9 @@ Results (``build/signoff_run/results.txt``)::
 
 The floorplan, Vt share, scan flush, flat timing and clock tree checks
 failed on the top's missing final database; stage balance failed on the
-tile (below). None of them is a pass of the top.
+tile (below). None of them is a pass of the top. The floorplan check's
+tile part passed (aspect 1.96, 55.1% of the free core area, pins, layers
+and scan cells).
 
 Tile
 ====

@@ -17,45 +17,43 @@ top logic beside them, with its LVT, RVT and SLVT cells in three colours.
 
 ## Status
 
-The design is **not signed off**. Both levels now run from the flow to GDS
-and through a full `signoff` run. `ddc_top` (run `top_route_09`) reads
-`SIGNOFF FAIL ddc_top: 24 passed; failed: ir, slack, clocks, electrical,
-levels`. Its final database comes from the routed one without the ECO,
-whose routing did not converge. DRC, LVS, routing, gatesim (22 of 22) and
-equivalence pass. `ddc_tile` as rebuilt at commit `f143e20` (run
-`tile_route_03`) reads `SIGNOFF FAIL ddc_tile: 25 passed; failed: clocks`,
-with two clock pins at 65.5 ps of slew against 60 ps. The earlier tile of
-run `tile_route_02` passed in full. Fixes for the top's clock trunk,
-repeaters and supply grid are in the scripts (commits `b1945f6` to
-`fcda7f0`) and were judged on trials (`top_trials_03`). A routed trial
-with the clock trunk and repeater changes read -120.3 ps of setup and
--36.7 ps of hold, but the two strips' clocks still differ by about 130 ps
-after routing. `make signoff`
-has not completed from a clean checkout; the full rebuild takes about seven
-hours at 8 threads. The project's own open items, each with its figure, are
-in `signoff/pending`. The figures below come from the runs named in the
-table.
+The design is **not signed off**. `make signoff` from a clean clone (run
+`signoff_01`, commit `991b896`) built the tile to GDS and views, and its
+full sign-off run reads `SIGNOFF PASS ddc_tile: 26 passed`; the tile's own
+stage-balance check fails there (125.7 ps against 120 ps), which the setup
+margin of commit `756b995` brings to 104.2 ps in a trial (`tile_trials_01`).
+The top's detailed routing in that run stayed at 4 violations for 20
+passes and was stopped, so the run has no top GDS or top sign-off, and
+`make signoff` has not yet completed from a clean checkout. The last full
+sign-off of the top is run `top_route_09` (`SIGNOFF FAIL ddc_top: 24
+passed; failed: ir, slack, clocks, electrical, levels`), whose final
+database comes from the routed one without the ECO. DRC, LVS, routing,
+gatesim (22 of 22) and equivalence passed there. The causes of its clock
+and slew misses, and the fixes now in the scripts (commit `e555796`), are
+in the trial records `top_trials_03` and `top_trials_04`. The project's own
+open items, each with its figure, are in `signoff/pending`. The figures
+below come from the runs named in the table.
 
 The table below gives each target of the specification against its measured
 figure.
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +263.4 ps; top -166.2 ps (sign-off, routed, without the ECO) | `tile_route_03`, `top_route_09` |
-| Hold at FF | 8 ps uncertainty | tile +2.8 ps; top -59.2 ps (sign-off, routed, without the ECO) | `tile_route_03`, `top_route_09` |
+| Compute clock, setup at SS | 1.0 GHz | tile +259.1 ps; top -166.2 ps (sign-off, routed, without the ECO) | `signoff_01`, `top_route_09` |
+| Hold at FF | 8 ps uncertainty | tile +6.0 ps; top -59.2 ps (sign-off, routed, without the ECO) | `signoff_01`, `top_route_09` |
 | Throughput | >= 7.3 pixels per cycle | 7.31 | `top_route_09` (sign-off bench) |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
-| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels, with surviving mutants listed in `signoff/pending` | `tile_route_03`, `top_route_09` |
-| Tile cells | about 23,000 | 17,755 synthesized, 19,893 routed | `tile_route_03` |
+| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels, with surviving mutants listed in `signoff/pending` | `signoff_01` |
+| Tile cells | about 23,000 | 17,755 synthesized (19,893 routed in `tile_route_03`) | `signoff_01` |
 | Top cells | about 18,000 | 30,332 synthesized, 37,376 routed | `top_route_09` |
 | SLVT share | <= 28% | tile 8.0%, top 0.9% routed | `tile_route_03`, `top_route_09` |
-| Tile utilization | 60% | 55.0% routed | `tile_route_03` |
+| Tile utilization | 60% | 55.1% of the free core area, routed (`make check-floorplan`) | `signoff_01` |
 | Channels | <= 10 um | 9.99 um, no cells between the tiles | `top_route_09` (`make check-floorplan`) |
-| Stage balance | within 120 ps, routed tile | 123.0 ps (95.6 ps in `tile_route_02`) | `tile_route_03` |
-| Static IR drop | 0.75% tile, 1.75% top | tile passes sign-off; top 1.77% VDD, 1.70% VSS (1.29% and 1.27% with the SRAM grid, on a copy) | `tile_route_03`, `top_route_09`, `top_trials_03` |
-| Clock slew | 60 ps at TT | tile 65.5 ps at two pins; top 50.9 ps | `tile_route_03`, `top_route_09` |
+| Stage balance | within 120 ps, routed tile | 125.7 ps; 104.2 ps with the margin of commit `756b995` | `signoff_01`, `tile_trials_01` |
+| Static IR drop | 0.75% tile, 1.75% top | tile passes sign-off; top 1.77% VDD, 1.70% VSS (1.29% and 1.27% with the SRAM grid, on a copy) | `signoff_01`, `top_route_09`, `top_trials_03` |
+| Clock slew | 60 ps at TT | tile passes sign-off; top 50.9 ps | `signoff_01`, `top_route_09` |
 | Port skew | 50 ps | top 83.7 ps at SS, 90.5 ps at FF | `top_route_09` |
-| DRC, LVS | no error | pass at both levels (the top's deck ran on 161 of its 805 windows) | `tile_route_03`, `top_route_09` |
+| DRC, LVS | no error | pass at both levels (the deck ran on 36 of the tile's 66 windows and 161 of the top's 805) | `signoff_01`, `top_route_09` |
 
 ## Tools
 
@@ -74,7 +72,7 @@ size with a 1.5 times allowance. This is listed in `signoff/pending`.
 | Command | Does |
 |---------|------|
 | `make ci` | the test command (`.ci/run` calls it): function checks of both levels, the tile through global placement, early sign-off of both levels, floorplan and Vt checks |
-| `make signoff` | both levels from the checkout to GDS, `signoff` on each, then the own checks; takes hours |
+| `make signoff` | both levels from the checkout to GDS, `signoff` on each, then the own checks; takes over five hours at 10 threads, most of it the top's detailed routing |
 | `make route`, `make views` | both levels to GDS; `TOP_ECO=1` adds one ECO pass on the top's routed database, off by default since its reroute has not converged; the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) under `build/views` |
 | `make check-floorplan`, `make check-vt`, `make check-bumps`, `make stage-slack`, `make clock-report`, `make scan-flush`, `make reset-x`, `make flat-timing` | the own checks |
 | `make vectors` | rewrites the generated vectors in `tests/cases` from the model |
