@@ -70,7 +70,7 @@ check that ran and missed is marked as open. The findings are listed below.
      - The clock gate wrapper ORs the synchronised reset into its enable.
      - ``ddc_top_tb +test=reset_compute``, four-state reset simulation of
        both levels from an all-unknown and three random start states
-       (``make reset-x``, run ``checks_01``)
+       (``make reset-x``, runs ``checks_01`` and ``signoff_01``)
    * - R6
      - With ``scan_enable`` held at 0 in ``func`` and at 1 in ``shift``, no mode
        timed the change from shift to capture.
@@ -106,8 +106,8 @@ check that ran and missed is marked as open. The findings are listed below.
      - The tile is sized from its synthesized scan-cell area plus 20% at 60%,
        and the top is derived from it (first estimates 49 x 99 um and
        320 x 214 um).
-     - routed utilization of ``ddc_tile``, 54.6% (run ``tile_route_02``),
-       floorplan check in CI, outlines proposed for the freeze in the
+     - routed utilization of ``ddc_tile``, 54.6% (run ``tile_route_02``)
+       and 55.1% (run ``signoff_01``), floorplan check in CI, outlines proposed for the freeze in the
        specification, section 7.1
    * - R10
      - 434 to 516 wires crossed a 25 um spine with 335 free M6 tracks, and the
@@ -136,7 +136,10 @@ check that ran and missed is marked as open. The findings are listed below.
      - LVT flip-flops named first in the flow, and about 780 ps of logic a
        stage.
      - per-stage slack report of the routed ``ddc_tile``, every stage at
-       +289 ps or more (run ``tile_route_02``)
+       +289 ps or more (run ``tile_route_02``) and at +288.2 ps or more in
+       the tile of ``make signoff`` (run ``signoff_01``), whose stages spread
+       by 125.7 ps against the 120 ps balance rule (open; 104.2 ps with a
+       300 ps repair margin in trial ``tile_trials_01``)
    * - R12
      - The stage table ran from stage 0 to stage 13, which is 13 edges, while
        the captured queue was aligned for 14, so every lane compared a
