@@ -127,7 +127,11 @@ check that ran and missed is marked as open. The findings are listed below.
        sign-off run ``top_route_09``, worst 597 ps on scan-enable pins whose
        repeater stood in the other strip), and the clock feed to the east
        strip crosses the tiles unrepeated (221 ps at FF at minimum width;
-       a wide rule, judged at global routing in ``top_trials_03``)
+       a wide rule, judged at global routing in ``top_trials_03``, which
+       the global router then put on M2 in the channel; routed with the
+       long nets on M6 and M7 in trial ``top_trials_04``, whose detailed
+       routing had not finished); 90 of the 174 slew misses of the routed
+       trial of ``top_trials_03`` were long nets driven by hold buffers
    * - R11
      - A scan flip-flop at the slow corner takes 97 to 125 ps from clock to
        output in RVT, and about 30 ps of skew was left out, so a stage with

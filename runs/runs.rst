@@ -35,6 +35,7 @@ top_route_09    ddc_top   sign-off     -166.2       -3,056      -59.2     0     
 top_trials_03   ddc_top   trials       n/a          n/a         n/a       n/a      n/a
 tile_trials_01  ddc_tile  sign-off *   +276.1       0           +5.8      n/a      n/a
 signoff_01      ddc_tile  sign-off     +259.1       0           +6.0      0        2,953.4
+top_trials_04   ddc_top   global rt.   +42.0        0           +8.1      n/a      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -75,6 +76,10 @@ minutes.
 setup margin of commit ``756b995``; its figures come from ``signoff --only
 clocks,slack,electrical,power,ir`` (marked with an asterisk), and DRC and
 the other items were not run.
+
+``top_trials_04`` gives the trial's figures on global-route parasitics at
+the end of its global routing stage (flow mode); its detailed routing had
+not finished when the record was written.
 
 ``signoff_01`` is ``make signoff`` from a clean clone (commit ``991b896``):
 the tile's figures are its full sign-off run, which passed; the top was
