@@ -3,8 +3,8 @@ Run signoff_01: make signoff from a clean clone, stopped in the top's routing
 =============================================================================
 
 ``make signoff`` in a clean clone, with no build folder, started at commit
-``c16a302`` (``CPUS=0-7 NUM_CORES=8``) and ended with the session after the
-tile's global routing. It was started again in the same clone at commit
+``c16a302`` (``CPUS=0-7 NUM_CORES=8``) and was stopped after the tile's global
+routing. It was started again in the same clone at commit
 ``991b896`` (``CPUS=0-9 NUM_CORES=10``), whose scripts differ from
 ``c16a302`` only in the default of ``TOP_ECO`` (now 0); the tile's stages
 up to global routing kept their keys and the rest ran. The run did not
