@@ -92,14 +92,28 @@ for {set round 1} {$round <= 3} {incr round} {
 # records top_trials_03, 90 of the 174 nets over the slew limit had a BUFx2
 # hold buffer driving 160 to 290 um. Each weak driver of a long net now gets
 # a strong buffer beside it, which keeps the hold buffers' delay.
-# The new cells go in inside an incremental route, as the router's callbacks
-# fail on a net made outside one (signal 11 in addDirtyNet, in a trial).
-global_route -start_incremental
+# The strong buffers take away hold delay that the weak drivers' slow edges
+# on the long nets gave: in the clean clone at commit 406be4d, 10 such
+# buffers took hold from +8.0 to -29.3 ps. Hold is repaired once more with
+# every long net closed to it, so that its buffers go ahead of the strong
+# ones, in the strip, and no weak buffer comes to drive a long net again.
 buffer_weak_long_drivers
-settle_strip_cells
-home_repeater_trees
-detailed_placement -max_displacement {2000 200}
-global_route -end_incremental
+settle_and_legalise
+if {[sta::worst_slack_cmd min] < 0.0} {
+    set closed {}
+    foreach name [long_nets] {
+        set net [$block findNet $name]
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend closed $net
+        }
+    }
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+    foreach net $closed {
+        $net setDoNotTouch 0
+    }
+    settle_and_legalise
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max

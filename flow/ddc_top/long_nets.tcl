@@ -85,36 +85,38 @@ proc trunk_clock_nets {} {
 # (global_place.tcl), but later hold buffers come to drive some of them.
 # Every buffer or inverter weaker than the strong sizes there, and every
 # logic gate, that drives a long net gets a BUFx12f beside it, which then
-# drives the net; a tile's output pin is left as the tile drives it.
+# drives the net; a tile's output pin is left as the tile drives it. The
+# resizer makes the buffers (insert_buffer), so that timing repair can run
+# after them: made in the database, they left the estimator's state
+# inconsistent (EST-0104 in the next repair, in a trial).
 proc buffer_weak_long_drivers {} {
     set block [ord::get_db_block]
-    set db [ord::get_db]
-    set strong_master [$db findMaster BUFx12f_ASAP7_75t_L]
+    set dbu [$block getDbUnitsPerMicron]
     set added 0
     foreach name [long_nets] {
         set net [$block findNet $name]
+        set driver ""
         foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
             }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![[$inst getMaster] isCore] || [regexp {^(BUFx(12f|16f|24)|INVx(8|11|13)|SDFH)} $master]} {
-                continue
-            }
-            set buffer [odb::dbInst_create $block $strong_master long_driver_$added]
-            $buffer setLocation {*}[$inst getLocation]
-            $buffer setPlacementStatus PLACED
-            set inner [odb::dbNet_create $block long_driver_${added}_in]
-            set touch [$net isDoNotTouch]
-            $net setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $inner
-            [$buffer findITerm A] connect $inner
-            [$buffer findITerm Y] connect $net
-            $net setDoNotTouch $touch
-            incr added
         }
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isCore] || [regexp {^(BUFx(12f|16f|24)|INVx(8|11|13)|SDFH)} $master]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set touch [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name long_driver_$added -net_name long_driver_${added}_net
+        $net setDoNotTouch $touch
+        incr added
     }
     puts "Long nets: $added weak drivers given a strong buffer"
 }
