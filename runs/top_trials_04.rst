@@ -94,8 +94,13 @@ estimates (+41.7 ps setup, +10.0 ps hold), and global routing ended at
 strong buffers of 10 weak long-net drivers (+8.0 ps before them; listed in
 ``signoff/pending``). A hold repair after those buffers, with the long nets
 closed to it, was tried on a copy of that clone's tree database and stopped
-with EST-0104 (inconsistent parasitics state), since the buffers are made in
-the database rather than by the resizer; it was not kept.
+with EST-0104 (inconsistent parasitics state), since the buffers were made
+in the database rather than by the resizer. Made by the resizer
+(``insert_buffer``) instead, on the same tree database at 8 threads, the 10
+buffers took hold to -42.8 ps at one endpoint, the hold repair with the long
+nets closed added 5 buffers ahead of them, and the stage ended at +37.8 ps
+setup and +8.0 ps hold, with all 518 long and trunk nets routed on M6 and M7
+(commit ``dcf0e16``). That database has not been routed in detail.
 
 ECO: routing the touched nets alone
 ===================================
