@@ -29,7 +29,7 @@ sign-off of the top is run `top_route_09` (`SIGNOFF FAIL ddc_top: 24
 passed; failed: ir, slack, clocks, electrical, levels`), whose final
 database comes from the routed one without the ECO. DRC, LVS, routing,
 gatesim (22 of 22) and equivalence passed there. The causes of its clock
-and slew misses, and the fixes now in the scripts (commit `e555796`), are
+and slew misses, and the fixes now in the scripts (commits `e555796` and `dcf0e16`), are
 in the trial records `top_trials_03` and `top_trials_04`. The project's own
 open items, each with its figure, are in `signoff/pending`. The figures
 below come from the runs named in the table.
