@@ -7,8 +7,9 @@
 #
 # The key of a stage is a hash of its input files, its settings and the key of
 # the stage before it, so a change reruns that stage and every later one.
-# Files are named relative to the project, so that a copy of the project and
-# its build in another folder keeps its keys.
+# Files are named relative to the project, in the settings too (the tile's
+# RTL list), so that a copy of the project and its build in another folder
+# keeps its keys.
 
 set -e
 
@@ -32,7 +33,7 @@ key=$(
         if [ "$previous" != "-" ]; then
             cat "$folder/$previous.key"
         fi
-        env | grep -E '^(TAPS|TILE_RTL|DONT_USE_CELLS|FLOW_[A-Z_]+)=' | sort
+        env | grep -E '^(TAPS|TILE_RTL|DONT_USE_CELLS|FLOW_[A-Z_]+)=' | sed "s|$PROJECT/||g" | sort
     } | sha256sum | cut -d' ' -f1
 )
 
