@@ -70,7 +70,8 @@ check that ran and missed is marked as open. The findings are listed below.
      - The clock gate wrapper ORs the synchronised reset into its enable.
      - ``ddc_top_tb +test=reset_compute``, four-state reset simulation of
        both levels from an all-unknown and three random start states
-       (``make reset-x``, runs ``checks_01`` and ``signoff_01``)
+       (``make reset-x``, runs ``checks_01``, ``signoff_01`` and
+       ``signoff_02``)
    * - R6
      - With ``scan_enable`` held at 0 in ``func`` and at 1 in ``shift``, no mode
        timed the change from shift to capture.
@@ -79,8 +80,9 @@ check that ran and missed is marked as open. The findings are listed below.
        input delay.
      - sign-off timing of ``ddc_tile`` in both modes (run ``tile_route_02``),
        scan flush of both levels (run ``checks_01``), sign-off timing of the
-       routed ``ddc_top`` in both modes (run ``top_route_09``, without the
-       ECO, which failed hold in both modes; listed as open)
+       routed ``ddc_top`` in both modes (run ``signoff_02``: hold passes in
+       both modes at every corner, +1.9 ps at FF; scan flush of the routed
+       netlists on all 36 chains)
    * - R7
      - ``db_ready`` stayed high for one edge after the compute reset acted, so a
        beat was counted as sent and then lost. After ``presetn`` rose, an access
@@ -107,7 +109,7 @@ check that ran and missed is marked as open. The findings are listed below.
        and the top is derived from it (first estimates 49 x 99 um and
        320 x 214 um).
      - routed utilization of ``ddc_tile``, 54.6% (run ``tile_route_02``)
-       and 55.1% (run ``signoff_01``), floorplan check in CI, outlines proposed for the freeze in the
+       55.1% (run ``signoff_01``) and 55.3% (run ``signoff_02``), floorplan check in CI, outlines proposed for the freeze in the
        specification, section 7.1
    * - R10
      - 434 to 516 wires crossed a 25 um spine with 335 free M6 tracks, and the
@@ -129,9 +131,12 @@ check that ran and missed is marked as open. The findings are listed below.
        strip crosses the tiles unrepeated (221 ps at FF at minimum width;
        a wide rule, judged at global routing in ``top_trials_03``, which
        the global router then put on M2 in the channel; routed with the
-       long nets on M6 and M7 in trial ``top_trials_04``, whose detailed
-       routing had not finished); 90 of the 174 slew misses of the routed
-       trial of ``top_trials_03`` were long nets driven by hold buffers
+       long nets on M6 and M7 in trial ``top_trials_04``); 90 of the 174
+       slew misses of the routed trial of ``top_trials_03`` were long nets
+       driven by hold buffers. In run ``signoff_02`` the east feed on M6 and
+       M7 left port skew at 34.3 ps (passes), and 106 pins still break the
+       slew limit, all on long nets of 203 um or more at the minimum width
+       with strong drivers (open)
    * - R11
      - A scan flip-flop at the slow corner takes 97 to 125 ps from clock to
        output in RVT, and about 30 ps of skew was left out, so a stage with
@@ -142,8 +147,9 @@ check that ran and missed is marked as open. The findings are listed below.
      - per-stage slack report of the routed ``ddc_tile``, every stage at
        +289 ps or more (run ``tile_route_02``) and at +288.2 ps or more in
        the tile of ``make signoff`` (run ``signoff_01``), whose stages spread
-       by 125.7 ps against the 120 ps balance rule (open; 104.2 ps with a
-       300 ps repair margin in trial ``tile_trials_01``)
+       by 125.7 ps against the 120 ps balance rule; 104.2 ps with a 300 ps
+       repair margin in trial ``tile_trials_01`` and in the tile of run
+       ``signoff_02`` (passes)
    * - R12
      - The stage table ran from stage 0 to stage 13, which is 13 edges, while
        the captured queue was aligned for 14, so every lane compared a
@@ -167,7 +173,7 @@ check that ran and missed is marked as open. The findings are listed below.
        count (listed as open); sign-off timing of the routed top without the
        ECO (runs ``top_route_04`` and ``top_route_09``), whose hold misses lie
        on the settings nets between the strips and at a scan-in pin, not at
-       the SRAMs
+       the SRAMs; run ``signoff_02`` passes hold in every mode and corner
    * - S1
      - A compute reset between a database swath start and its captured swath
        start left that captured swath to be matched with the next database
@@ -207,8 +213,9 @@ check that ran and missed is marked as open. The findings are listed below.
        IR drop of the routed ``ddc_top`` with the tiles' power applied,
        8.23% on a copy (run ``top_route_04``), 3.03% with the denser mesh
        (run ``top_route_07``), 1.77% with the alternating bumps in the full
-       sign-off run ``top_route_09`` and 1.29% with the SRAM grid on a copy
-       (``top_trials_03``); listed as open until a routed run passes
+       sign-off run ``top_route_09``, 1.29% with the SRAM grid on a copy
+       (``top_trials_03``) and 1.30% (VDD) and 1.27% (VSS) in the full
+       sign-off run ``signoff_02`` (passes)
    * - S5
      - With the clock gates' test enable on ``test_mode``, every gate stayed
        open through capture, so no capture cycle tested a gate enable.
@@ -218,4 +225,5 @@ check that ran and missed is marked as open. The findings are listed below.
      - scan flush of both levels (run ``checks_01``), sign-off timing in
        ``shift`` and gate-level runs of ``ddc_tile`` (run ``tile_route_02``)
        and of ``ddc_top`` (run ``top_route_09``: gatesim 22 of 22, shift
-       hold open at a scan-in pin)
+       hold open at a scan-in pin; run ``signoff_02``: gatesim 22 of 22,
+       shift hold passes)

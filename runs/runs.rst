@@ -36,6 +36,8 @@ top_trials_03   ddc_top   trials       n/a          n/a         n/a       n/a   
 tile_trials_01  ddc_tile  sign-off *   +276.1       0           +5.8      n/a      n/a
 signoff_01      ddc_tile  sign-off     +259.1       0           +6.0      0        2,953.4
 top_trials_04   ddc_top   global rt.   +42.0        0           +8.1      n/a      n/a
+signoff_02      ddc_tile  sign-off     +276.1       0           +5.8      0        2,964.9
+signoff_02      ddc_top   sign-off     -31.0        -102        +1.9      4        5,316.1
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -84,6 +86,10 @@ not finished when the record was written.
 ``signoff_01`` is ``make signoff`` from a clean clone (commit ``991b896``):
 the tile's figures are its full sign-off run, which passed; the top was
 stopped in detailed routing at 4 violations and has no row.
+
+``signoff_02`` is ``make signoff`` from a clean clone that completed at
+both levels; the top's DRC figure counts the two shorts in its routing and
+LVS checks and the two M4.AUX.3 markers of its DRC check.
 
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``e555796``: 11 passed, 0 failed, beside other jobs.

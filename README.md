@@ -9,51 +9,49 @@ whose residual is large for its neighbourhood. It is hardened on ASAP7 at a
 eight times, and `ddc_top`, which holds the tiles, the feeders, the eight
 lanes, the APB3 registers and all ten SRAMs.
 
-![ddc_top after routing](runs/top_route_09.png)
+![ddc_top after routing](runs/signoff_02.png)
 
-The picture shows the routed `ddc_top` of run `top_route_09`: the eight
+The picture shows the routed `ddc_top` of run `signoff_02`: the eight
 tiles in two rows, the SRAMs at the west and east edges, and the strips of
 top logic beside them, with its LVT, RVT and SLVT cells in three colours.
 
 ## Status
 
 The design is **not signed off**. `make signoff` from a clean clone (run
-`signoff_01`, commit `991b896`) built the tile to GDS and views, and its
-full sign-off run reads `SIGNOFF PASS ddc_tile: 26 passed`; the tile's own
-stage-balance check fails there (125.7 ps against 120 ps), which the setup
-margin of commit `756b995` brings to 104.2 ps in a trial (`tile_trials_01`).
-The top's detailed routing in that run stayed at 4 violations for 20
-passes and was stopped, so the run has no top GDS or top sign-off, and
-`make signoff` has not yet completed from a clean checkout. The last full
-sign-off of the top is run `top_route_09` (`SIGNOFF FAIL ddc_top: 24
-passed; failed: ir, slack, clocks, electrical, levels`), whose final
-database comes from the routed one without the ECO. DRC, LVS, routing,
-gatesim (22 of 22) and equivalence passed there. The causes of its clock
-and slew misses, and the fixes now in the scripts (commits `e555796` and `dcf0e16`), are
-in the trial records `top_trials_03` and `top_trials_04`. The project's own
-open items, each with its figure, are in `signoff/pending`. The figures
-below come from the runs named in the table.
+`signoff_02`, started at commit `406be4d` and resumed at `6c2da46` and
+`b91a761`) built both levels to GDS and views and ran `signoff` on each in
+both modes. The tile passes: `SIGNOFF PASS ddc_tile: 26 passed`, and its
+own stage-balance check passes (104.2 ps against 120 ps). The top fails:
+`SIGNOFF FAIL ddc_top: 23 passed; failed: routing, drc, lvs, slack,
+electrical, record`. Its misses are setup at SS (-31.0 ps on 6 endpoints of
+one lane), slew on 106 pins of long nets between the strips and the tiles,
+and two shorts that detailed routing left in one spot of the east strip;
+hold, port skew, clock slew, IR drop, bench, coverage, mutants, gatesim,
+equivalence and crossings pass there. The project's own open items, each
+with its figure, are in `signoff/pending`. The figures below come from the
+runs named in the table.
 
 The table below gives each target of the specification against its measured
 figure.
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +259.1 ps; top -166.2 ps (sign-off, routed, without the ECO) | `signoff_01`, `top_route_09` |
-| Hold at FF | 8 ps uncertainty | tile +6.0 ps; top -59.2 ps (sign-off, routed, without the ECO) | `signoff_01`, `top_route_09` |
-| Throughput | >= 7.3 pixels per cycle | 7.31 | `top_route_09` (sign-off bench) |
+| Compute clock, setup at SS | 1.0 GHz | tile +276.1 ps; top -31.0 ps (6 endpoints) | `signoff_02` |
+| Hold at FF | 8 ps uncertainty | tile +5.8 ps; top +1.9 ps | `signoff_02` |
+| Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_02` (sign-off bench) |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
-| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels, with surviving mutants listed in `signoff/pending` | `signoff_01` |
-| Tile cells | about 23,000 | 17,755 synthesized (19,893 routed in `tile_route_03`) | `signoff_01` |
-| Top cells | about 18,000 | 30,332 synthesized, 37,376 routed | `top_route_09` |
-| SLVT share | <= 28% | tile 8.0%, top 0.9% routed | `tile_route_03`, `top_route_09` |
-| Tile utilization | 60% | 55.1% of the free core area, routed (`make check-floorplan`) | `signoff_01` |
-| Channels | <= 10 um | 9.99 um, no cells between the tiles | `top_route_09` (`make check-floorplan`) |
-| Stage balance | within 120 ps, routed tile | 125.7 ps; 104.2 ps with the margin of commit `756b995` | `signoff_01`, `tile_trials_01` |
-| Static IR drop | 0.75% tile, 1.75% top | tile passes sign-off; top 1.77% VDD, 1.70% VSS (1.29% and 1.27% with the SRAM grid, on a copy) | `signoff_01`, `top_route_09`, `top_trials_03` |
-| Clock slew | 60 ps at TT | tile passes sign-off; top 50.9 ps | `signoff_01`, `top_route_09` |
-| Port skew | 50 ps | top 83.7 ps at SS, 90.5 ps at FF | `top_route_09` |
-| DRC, LVS | no error | pass at both levels (the deck ran on 36 of the tile's 66 windows and 161 of the top's 805) | `signoff_01`, `top_route_09` |
+| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels, with surviving mutants listed in `signoff/pending` | `signoff_02` |
+| Tile cells | about 23,000 | 17,755 synthesized, 20,043 routed | `signoff_02` |
+| Top cells | about 18,000 | 30,332 synthesized, 35,428 routed | `signoff_02` |
+| SLVT share | <= 28% | tile 8.7%, top 0.8%, routed | `signoff_02` |
+| Tile utilization | 60% | 55.3% of the free core area, routed (`make check-floorplan`) | `signoff_02` |
+| Channels | <= 10 um | 9.99 um, no cells between the tiles | `signoff_02` (`make check-floorplan`) |
+| Stage balance | within 120 ps, routed tile | 104.2 ps | `signoff_02` |
+| Static IR drop | 0.75% tile, 1.75% top | tile passes sign-off; top 1.30% VDD, 1.27% VSS | `signoff_02` |
+| Clock slew | 60 ps at TT | tile passes sign-off; top 55.6 ps | `signoff_02` |
+| Port skew | 50 ps | top 34.3 ps at SS | `signoff_02` |
+| Slew | 320 ps | tile passes; top 596.5 ps, 106 pins over at SS | `signoff_02` |
+| DRC, LVS | no error | tile passes; top: two shorts (M2, M4) and M4.AUX.3 twice (the deck ran on 161 of the top's 805 windows) | `signoff_02` |
 
 ## Tools
 
