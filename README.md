@@ -53,6 +53,16 @@ figure.
 | Slew | 320 ps | tile passes; top 596.5 ps, 106 pins over at SS | `signoff_02` |
 | DRC, LVS | no error | tile passes; top: two shorts (M2, M4) and M4.AUX.3 twice (the deck ran on 161 of the top's 805 windows) | `signoff_02` |
 
+## Outlines proposed for the freeze
+
+| Level | In use | Proposed | Derivation |
+|-------|--------|----------|------------|
+| `ddc_tile` | 54.648 x 107.460 um | 52.056 x 102.060 um (2:1) | routed cell area 2,982.5 um2 without fill and taps (`tile_route_02`; 2,964.9 um2 in `signoff_02`) at 60% is 4,971 um2 of core, 49.896 x 99.900 um on the site and row grid, plus the 1.08 um margin |
+| `ddc_top` | 344.304 x 229.500 um | 333.576 x 218.700 um (1.53:1) | four tiles, three 9.972 um channels and strips of 45.36 and 50.04 um across; two tile rows, a 9.99 um channel and 2.16 um edge margins up |
+
+The derivation is in `doc/spec.rst`, section 7.1. The strips keep their
+minimum of 95 um together, so the top cannot come closer to 1.5:1.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
