@@ -136,7 +136,9 @@ check that ran and missed is marked as open. The findings are listed below.
        driven by hold buffers. In run ``signoff_02`` the east feed on M6 and
        M7 left port skew at 34.3 ps (passes), and 106 pins still break the
        slew limit, all on long nets of 203 um or more at the minimum width
-       with strong drivers (open)
+       with strong drivers or tile outputs (open; wider and spaced rules on
+       them were refused by the long nets' global routing and slowed the
+       detailed router fivefold, trial ``top_trials_05``)
    * - R11
      - A scan flip-flop at the slow corner takes 97 to 125 ps from clock to
        output in RVT, and about 30 ps of skew was left out, so a stage with
