@@ -72,10 +72,13 @@ settle_and_legalise
 # The same trial with alternating repairs met both in two rounds (+10.8 ps
 # setup, +7.7 ps hold, at 3 threads).
 #
-# Setup repair here works to 40 ps, as at the tree: in the routed trial of
-# records top_trials_03 the worst lane path (stage 3 to stage 4 of u_lane_2)
-# read -46 ps at the end of this stage and -120 ps once routed and extracted.
-set setup_margin 40
+# Setup repair here works to 80 ps. The worst lane paths lose about 70 ps
+# from this stage to sign-off on the routed database: in the routed trial of
+# records top_trials_03, stage 3 to stage 4 of u_lane_2 went from -46 ps to
+# -120 ps; in run signoff_02, with a margin of 40 ps, the stage ended at
+# +37.8 ps and sign-off read -31.0 ps at SS (u_lane_5, a settings register
+# on a gated clock to stage 4's product).
+set setup_margin 80
 for {set round 1} {$round <= 3} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_options
     settle_and_legalise
@@ -129,7 +132,10 @@ global_connect
 # minimum width: with the longest of them (167 nets of 270 um or more, or
 # 420 of 200 um or more) on a rule of 0.16 um, the long nets' routing session
 # stopped with GRT-0228 (edge usage 906 and 910 against the router's limit of
-# 800) in trials.
+# 800) in trials, and so did it with three times the spacing on the nets of
+# 200 um or more (usage 806); given after that session, for the detailed
+# router alone, the rules made its first pass five times slower, with 14,169
+# markers at 30% against 2,600 (trial record top_trials_05).
 lift_long_nets $folder
 
 write_guides $folder/global_route.guide
