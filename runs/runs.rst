@@ -38,6 +38,7 @@ signoff_01      ddc_tile  sign-off     +259.1       0           +6.0      0     
 top_trials_04   ddc_top   global rt.   +42.0        0           +8.1      n/a      n/a
 signoff_02      ddc_tile  sign-off     +276.1       0           +5.8      0        2,964.9
 signoff_02      ddc_top   sign-off     -31.0        -102        +1.9      4        5,316.1
+top_trials_05   ddc_top   sign-off     -6.5         -12.5       +1.5      0        5,319.0
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -91,5 +92,9 @@ stopped in detailed routing at 4 violations and has no row.
 both levels; the top's DRC figure counts the two shorts in its routing and
 LVS checks and the two M4.AUX.3 markers of its DRC check.
 
+``top_trials_05`` gives its last trial, the 80 ps setup margin at global
+routing on a copy of ``signoff_02``'s tree, with the top's full sign-off
+run on its routed database.
+
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
-``.ci/run`` at commit ``e555796``: 11 passed, 0 failed, beside other jobs.
+``.ci/run`` at commit ``c507c6e``: 11 passed, 0 failed, beside other jobs.

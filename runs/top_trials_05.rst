@@ -75,9 +75,48 @@ router then stopped with DRT-1231 (no access point) on an untouched pin,
 4. Setup margin of 80 ps at global routing
 ==========================================
 
-The global-route stage's setup repair margin raised from 40 to 80 ps (the
-change in ``flow/ddc_top/global_route.tcl`` that this trial tests), run in
-a copy of ``signoff_02``'s build from its tree (14 threads): global routing
-ended at +63.0 ps setup and +5.1 ps hold on global-route parasitics, against
-+37.8 ps and +8.0 ps with 40 ps. Its detailed routing had not finished when
-this record was written.
+The global-route stage's setup repair margin raised from 40 to 80 ps (commit
+``89212da``), run with ``make route views`` in a copy of ``signoff_02``'s
+clone and build, from its tree (14 threads). The copy's keys for the
+stages up to the tree were written by a variant of ``stage.sh`` in the copy
+alone, without running those stages, since their inputs were those of
+``signoff_02``'s clone and only the keys' project folder differed (the
+cause that commit ``6fa1fba`` removes). Global routing ended at
++63.0 ps setup and +5.1 ps hold on global-route parasitics, against
++37.8 ps and +8.0 ps with 40 ps. Detailed routing (1 h 35 min) reached no
+violation::
+
+    pass:        0      1     2     3    4    8    12   14  16  18  21
+    violations:  12146  3376  2987  944  578  221  105  53  30  2   0
+
+The flow's final report gives setup -6.5 ps (TNS -12.5 ps) at SS and hold
++1.5 ps at FF. The top's full sign-off run on this database (its tile's
+run copied from ``signoff_02``, since the tile is the same)::
+
+    SIGNOFF FAIL ddc_top (not signed off): 26 passed; failed: slack, electrical, record;
+      not applicable: lock, frozen, antenna, rebuilt, faults
+    figures: bench_pixels_per_cycle=7.31 bench_cycles=20644 synth_cells=30332 die_area_um2=77734
+      core_area_um2=76257 cell_area_um2=5319 wire_length_um=4.3495e+05 power_mw=127.87 period_ns=1
+      setup_slack_ns=-0.006455 hold_slack_ns=0.001466 timed_endpoints=34128 exceptions=11
+      excepted_endpoints=6345 max_delays_ns=1
+
+- slack: setup -6.5 ps at SS in func mode, 3 of 13,844 endpoints, -12.5 ps
+  in all, ``u_lane_5/stage03_context[1]`` to ``stage04_product_high[17]``,
+  ``[19]`` and ``[18]``;
+- electrical: 105 pins over the slew limit at SS, worst 606.5 ps at
+  ``place4456/A``, the same long nets as in ``signoff_02``;
+- routing, LVS: pass (no short);
+- DRC passes (the deck on 161 of the die's 805 windows), as do levels,
+  clocks (port skew 35.1 ps at SS, clock slew 53.9 ps at TT), hold
+  (+1.5 ps at FF, +2.9 ps at SS), IR drop (1.30% and 1.27%), bench,
+  coverage, mutants, gatesim, equivalence and crossings;
+- record: compared with ``runs/signoff.csv`` as the copy had it before
+  ``signoff_02`` was recorded; ``signoff --record`` on this database (slack,
+  placement, routing) then renewed the top's figures in the file.
+
+Kept: the margin of 80 ps.
+
+.. image:: top_trials_05.png
+   :width: 400px
+
+The picture is the routed top of this trial.

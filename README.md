@@ -27,7 +27,12 @@ electrical, record`. Its misses are setup at SS (-31.0 ps on 6 endpoints of
 one lane), slew on 106 pins of long nets between the strips and the tiles,
 and two shorts that detailed routing left in one spot of the east strip;
 hold, port skew, clock slew, IR drop, bench, coverage, mutants, gatesim,
-equivalence and crossings pass there. The project's own open items, each
+equivalence and crossings pass there. With the 80 ps setup margin at global
+routing of commit `89212da`, a trial from that run's tree
+(`top_trials_05`) routed without a violation, and the top's full sign-off
+run on it reads `SIGNOFF FAIL ddc_top: 26 passed; failed: slack,
+electrical, record`: setup -6.5 ps on 3 endpoints, and the same 105 slew
+pins; routing, LVS and DRC pass there. The project's own open items, each
 with its figure, are in `signoff/pending`. The figures below come from the
 runs named in the table.
 
@@ -36,7 +41,7 @@ figure.
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +276.1 ps; top -31.0 ps (6 endpoints) | `signoff_02` |
+| Compute clock, setup at SS | 1.0 GHz | tile +276.1 ps; top -31.0 ps (6 endpoints), -6.5 ps (3) with commit `89212da` | `signoff_02`, `top_trials_05` |
 | Hold at FF | 8 ps uncertainty | tile +5.8 ps; top +1.9 ps | `signoff_02` |
 | Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_02` (sign-off bench) |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
@@ -51,7 +56,7 @@ figure.
 | Clock slew | 60 ps at TT | tile passes sign-off; top 55.6 ps | `signoff_02` |
 | Port skew | 50 ps | top 34.3 ps at SS | `signoff_02` |
 | Slew | 320 ps | tile passes; top 596.5 ps, 106 pins over at SS | `signoff_02` |
-| DRC, LVS | no error | tile passes; top: two shorts (M2, M4) and M4.AUX.3 twice (the deck ran on 161 of the top's 805 windows) | `signoff_02` |
+| DRC, LVS | no error | tile passes; top: two shorts (M2, M4) and M4.AUX.3 twice; pass with commit `89212da` (the deck ran on 161 of the top's 805 windows) | `signoff_02`, `top_trials_05` |
 
 ## Outlines proposed for the freeze
 
