@@ -598,6 +598,14 @@ The longest bus between a strip and a tile is about 250 um. On M6, at about
 delay of 0.38 RC is about 50 ps (estimate). That fits in one register-to-register
 stage with the driver and the port registers, so these nets have no repeaters.
 
+Measured on the routed top (run ``signoff_02``, record ``top_trials_05``),
+nets from strip to strip span up to 391 um, and the extracted wires on M6
+and M7 have 12.6 ohm/um and 0.11 to 0.25 fF/um, the upper figure where
+other buses run on the next tracks. The delay fits, but the slew at the far
+end does not: 105 to 106 pins of such nets, from 203 um up, exceed the
+library's 320 ps at SS. This is open (``signoff/pending``, item
+``top_slew``).
+
 8.3 Port Budgets
 ----------------
 
