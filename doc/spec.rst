@@ -436,8 +436,23 @@ Full scan and clock gating are used throughout. Every clock gate is
 ``scan_enable``. Gates are open while the chains shift, and in a capture cycle
 each gate follows its functional enable, so capture tests the enables too.
 The tile gates its window on ``col_valid``, each coefficient word of each bank
-on its write, and its loaded settings on their load, and its pipeline stage
-data registers may be gated by their valid.
+on its write, its loaded settings on their load, and the registers of each
+pipeline stage on the valid of the column that enters the stage.
+
+A gated clock pulses in a cycle exactly when the gate's enable is 1, the reset
+of its domain is asserted, or ``scan_enable`` is 1. A gate that opens in any
+other cycle is a fault, even where no output shows it, because it breaks the
+clock-gating requirement. The enables of the tile's gates are given below.
+
+==========================  ====================================================
+Gate                        Enable
+==========================  ====================================================
+window (stage 1)            valid column in stage 0
+stage k, for k = 2 to 14    valid column in stage k-1
+coefficient word            write of that word and bank in stage 0
+gain                        valid swath-start column in stage 8
+flare                       valid swath-start column in stage 11
+==========================  ====================================================
 
 6.4 Scan
 --------
@@ -451,9 +466,13 @@ scan ports as shown below. Chains are stitched after synthesis, and
 Scan ports           Domain       Chains                 Count
 ===================  ===========  =====================  =======
 ``[4t+3:4t]``        ``clk``      tile t (0 to 7)        32
-``[34:32]``          ``clk``      top                    3
-``[35]``             ``pclk``     top                    1
+``[32]``             ``clk``      top, west strip        1
+``[34:33]``          ``clk``      top, east strip        2
+``[35]``             ``pclk``     top, west strip        1
 ===================  ===========  =====================  =======
+
+A top chain stays inside one strip, because a link between the strips would
+be a long wire driven by a flip-flop alone.
 
 The scan shift simulation shifts a pattern through every one of the 36 chains
 at the ``shift`` period. Every link goes from a ``QN`` output to the next
@@ -467,29 +486,28 @@ while both clocks are stopped, between shift and capture.
 7.1 Outlines
 ------------
 
-The floorplan follows the data flow from west to east. The tile's outline is
-sized from its synthesized area with scan flip-flops, plus 20% for the clock
-tree and repair, at 60% utilization and an aspect of 2:1. The top is derived
-from the tile. The outlines in use are listed below, with those proposed for
-the RTL freeze.
+The floorplan follows the data flow from west to east. The outlines are
+frozen at the RTL freeze as constants of the floorplan scripts, and the locked
+limits carry them as die-area goals.
 
-The proposed tile is sized from the routed tile's cell area (run
-``tile_route_02``), 2,982.5 um2 without fill and taps, at 60%: 4,971 um2 of
-core at 2:1 gives a core of 49.896 x 99.900 um on the site and row grid, and
-a die of 52.056 x 102.060 um with its 1.08 um margin. The proposed top stacks
-two tile rows and a channel of 37 rows (9.99 um), 214.11 um, rounded up to
-whole row pairs and given its 2.16 um edge margins, which makes it 218.70 um
-high. Its width is four tiles, three channels of 9.972 um (a whole number of the
-0.036 um macro placement grid) and strips of 45.36 um and 50.04 um, 333.54 um,
-or 333.576 um on the site grid, which is 1.53:1. The strips keep their
-minimum of 95 um together, so the top cannot come closer to 1.5:1.
+The tile is sized from the routed tile's cell area (run ``tile_route_02``),
+2,982.5 um2 without fill and taps, at 60% utilization: 4,971 um2 of core at
+2:1 gives a core of 49.896 x 99.900 um on the site and row grid, and a die of
+52.056 x 102.060 um with its 1.08 um margin. The top stacks two tile rows and
+a channel of 37 rows (9.99 um), 214.11 um, rounded up to whole row pairs and
+given its 2.16 um edge margins, which makes it 218.70 um high. Its width is
+four tiles, three channels of 9.972 um (a whole number of the 0.036 um macro
+placement grid) and strips of 45.36 um and 50.04 um, 333.54 um, or 333.576 um
+on the M3 track grid, which is 1.53:1. The strips keep their minimum of 95 um
+together, so the top cannot come closer to 1.5:1. The east strip takes the
+remaining 50.076 um. The frozen outlines are given below.
 
-======  =========================  ==========================  ========  =============================
-Level   Outline in use             Proposed for the freeze     Aspect    Utilization
-======  =========================  ==========================  ========  =============================
-tile    54.648 x 107.460 um        52.056 x 102.060 um         2:1       54.6% in use, 60% proposed
-top     344.304 x 229.500 um       333.576 x 218.700 um        1.5:1     cells only in the two strips
-======  =========================  ==========================  ========  =============================
+======  ==========================  ===========  ========  ===============================
+Level   Die                         Die area     Aspect    Utilization
+======  ==========================  ===========  ========  ===============================
+tile    52.056 x 102.060 um         5,313 um2    2:1       60% of the routed cell area
+top     333.576 x 218.700 um        72,954 um2   1.53:1    cells only in the two strips
+======  ==========================  ===========  ========  ===============================
 
 7.2 Regions
 -----------

@@ -17,8 +17,8 @@ floorplan's log line, and --check compares the two and the written file.
 import argparse
 import re
 
-DIE_WIDTH = 341.928
-DIE_HEIGHT = 227.340
+DIE_WIDTH = 333.576
+DIE_HEIGHT = 218.700
 
 # M9 straps' left edges as pdngen draws them from flow/ddc_top/pdn.tcl
 M9_FIRST = {"VDD": 6.5, "VSS": 1.1}
@@ -45,8 +45,7 @@ def bump_centres(rail):
     rows = int((DIE_HEIGHT - BUMP_SIZE) // BUMP_PITCH) + 1
     x0 = (DIE_WIDTH - (columns - 1) * BUMP_PITCH) / 2
     y0 = (DIE_HEIGHT - (rows - 1) * BUMP_PITCH) / 2
-    # VDD takes the south-east and north-west corner bumps, nearest the SRAMs
-    # at u_captured_queue and u_kernel_table
+    # The grid is 15 by 10, so VDD takes the two north corner bumps
     parity = 1 if rail == "VDD" else 0
     bumps = []
     for row in range(rows):

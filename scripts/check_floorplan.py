@@ -16,6 +16,7 @@ import odb
 
 RULES = {
     "ddc_tile": {
+        "outline_um":       (52.056, 102.060),
         "aspect":           (1.8, 2.2),
         "max_utilization":  60.0,
         "pin_edge":         {"*": "north"},
@@ -23,6 +24,7 @@ RULES = {
         "top_supply_layer": "M5",
     },
     "ddc_top": {
+        "outline_um":       (333.576, 218.700),
         "aspect":           (1.4, 1.6),
         "max_utilization":  None,
         "pin_edge": {
@@ -150,11 +152,13 @@ def rank(layer):
 # Read
 # ----------------------------------------------------------------------------
 
-if len(sys.argv) < 3 or sys.argv[1] not in RULES:
-    print("usage: check_floorplan.py ddc_tile|ddc_top DATABASE")
+if len(sys.argv) < 3 or sys.argv[1] not in RULES or sys.argv[3:] not in ([], ["--floorplan"]):
+    print("usage: check_floorplan.py ddc_tile|ddc_top DATABASE [--floorplan]")
     sys.exit(2)
 
+# A floorplan has no cells yet, so the rules on cells are left out
 level = sys.argv[1]
+placed = sys.argv[3:] != ["--floorplan"]
 rules = RULES[level]
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[2])
@@ -177,6 +181,9 @@ if level == "ddc_tile":
     aspect = height / width
 else:
     aspect = width / height
+frozen_width, frozen_height = rules["outline_um"]
+report("outline", round(width, 3) == frozen_width and round(height, 3) == frozen_height,
+       f"{width:.3f} x {height:.3f} um (frozen at {frozen_width:.3f} x {frozen_height:.3f})")
 low, high = rules["aspect"]
 report("aspect", low <= aspect <= high, f"{width:.2f} x {height:.2f} um, ratio {aspect:.2f} (allowed {low} to {high})")
 
@@ -186,8 +193,11 @@ report("aspect", low <= aspect <= high, f"{width:.2f} x {height:.2f} um, ratio {
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if inst.getMaster().isCore()]
-unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
-report("placed", not unplaced and len(cells) > 0, f"{len(cells)} cells, {len(unplaced)} unplaced")
+unplaced = [inst.getName() for inst in (block.getInsts() if placed else macros) if not inst.isPlaced()]
+if placed:
+    report("placed", not unplaced and len(cells) > 0, f"{len(cells)} cells, {len(unplaced)} unplaced")
+else:
+    report("macros_placed", not unplaced, f"{len(macros)} macros, {len(unplaced)} unplaced")
 
 # Fill and decap cells (CORE_SPACER) go in after routing and are not counted
 logic = [inst for inst in cells if inst.getMaster().getType() != "CORE_SPACER"]
@@ -195,7 +205,9 @@ cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for i
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu / dbu
 core_area = core.dx() * core.dy() / dbu / dbu
 utilization = 100.0 * cell_area / (core_area - macro_area)
-if rules["max_utilization"] is not None:
+if not placed:
+    print(f"INFO  utilization            {utilization:.1f}% of the free core area before placement")
+elif rules["max_utilization"] is not None:
     report("utilization", utilization <= rules["max_utilization"],
            f"{utilization:.1f}% of the free core area (at most {rules['max_utilization']}%)")
 else:
@@ -249,7 +261,8 @@ report("supply_layers", highest is not None and LAYER_ORDER.index(highest) <= su
 
 flops = [inst for inst in cells if inst.getMaster().isSequential()]
 plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith(("SDF", "ICG"))]
-report("scan_flops", flops and not plain, f"{len(flops)} sequential cells, {len(plain)} without scan {plain[:3]}")
+if placed:
+    report("scan_flops", flops and not plain, f"{len(flops)} sequential cells, {len(plain)} without scan {plain[:3]}")
 
 # ----------------------------------------------------------------------------
 # Top level: keep-out, macros, channels
@@ -334,7 +347,35 @@ if level == "ddc_top":
                              max(box_of(inst.getBBox()).yMax() for inst in tiles))
         between = [inst.getName() for inst in cells if overlaps(box_of(inst.getBBox()), tile_span)
                    and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST")]
-    report("channels_plain", not between, f"{len(between)} cells between the tiles {between[:3]}")
+    if placed:
+        report("channels_plain", not between, f"{len(between)} cells between the tiles {between[:3]}")
+
+    # Every tile pin must sit on the top's track of its layer, or the top
+    # routes to it off grid
+    off_track = []
+    for inst in tiles:
+        transform = inst.getTransform()
+        for mterm in inst.getMaster().getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in mterm.getMPins():
+                for geometry in mpin.getGeometry():
+                    layer = geometry.getTechLayer()
+                    grid = block.findTrackGrid(layer) if layer is not None else None
+                    if grid is None:
+                        off_track.append(f"{inst.getName()}/{mterm.getName()} no track grid")
+                        continue
+                    centre = odb.Point((geometry.xMin() + geometry.xMax()) // 2,
+                                       (geometry.yMin() + geometry.yMax()) // 2)
+                    transform.apply(centre)
+                    if layer.getDirection() == "VERTICAL":
+                        tracks, centre = grid.getGridX(), centre.x()
+                    else:
+                        tracks, centre = grid.getGridY(), centre.y()
+                    if centre not in set(tracks):
+                        off_track.append(f"{inst.getName()}/{mterm.getName()} {layer.getName()} {centre / dbu:.4f}")
+    report("tile_pin_tracks", bool(tiles) and not off_track,
+           f"{len(off_track)} tile pins off the top's tracks {off_track[:3]}")
 
 # ----------------------------------------------------------------------------
 # Routed database: wire layers and the keep-out

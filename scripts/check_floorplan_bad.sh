@@ -8,13 +8,34 @@
 #   pin_sides           one signal pin moved to the south edge
 #   keepout_wires       (top) one M3 wire added inside the keep-out
 #   signal_wire_layers  (tile) one M6 wire added above the top routing layer
-# The added wire makes a placed database count as routed.
+#   tile_pin_tracks     (top) one tile moved by 18 nm, half an M3 pitch
+# The added wire makes a placed database count as routed. A fourth argument,
+# --floorplan, judges a database before placement.
 
 set -uo pipefail
 level=$1
 database=$2
 folder=$3
+mode=${4:-}
 mkdir -p "$folder"
+
+cat > "$folder/move_tile.py" <<'PY'
+import sys
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+tiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "ddc_tile"]
+if not tiles:
+    sys.exit(2)
+x, y = tiles[1].getLocation()
+tiles[1].setPlacementStatus("PLACED")
+tiles[1].setLocation(x + 18, y)
+tiles[1].setPlacementStatus("LOCKED")
+print(f"moved {tiles[1].getName()} east by 18 nm")
+odb.write_db(database, sys.argv[2])
+PY
 
 cat > "$folder/move_pin.py" <<'PY'
 import sys
@@ -82,7 +103,7 @@ PY
 # Original
 # ----------------------------------------------------------------------------
 
-openroad -python -exit scripts/check_floorplan.py "$level" "$database" > "$folder/original.log" 2>&1
+openroad -python -exit scripts/check_floorplan.py "$level" "$database" $mode > "$folder/original.log" 2>&1
 grep -E '^(PASS|FAIL|INFO)  ' "$folder/original.log"
 
 # ----------------------------------------------------------------------------
@@ -93,7 +114,7 @@ failed=0
 
 expect_failure() {
     local rule=$1 bad=$2 log=$3
-    openroad -python -exit scripts/check_floorplan.py "$level" "$bad" > "$log" 2>&1
+    openroad -python -exit scripts/check_floorplan.py "$level" "$bad" $mode > "$log" 2>&1
     local status=$?
     grep -E '^(FAIL)  |^FLOORPLAN ' "$log"
     if grep -q "^FAIL  $rule " "$folder/original.log"; then
@@ -125,6 +146,16 @@ if openroad -python -exit "$folder/add_wire.py" "$level" "$database" "$folder/ba
 else
     echo "could not make the database with an added wire, see $folder/add_wire.log"
     failed=1
+fi
+
+if [ "$level" = ddc_top ]; then
+    if openroad -python -exit "$folder/move_tile.py" "$database" "$folder/bad_tile.odb" > "$folder/move_tile.log" 2>&1; then
+        grep '^moved' "$folder/move_tile.log"
+        expect_failure tile_pin_tracks "$folder/bad_tile.odb" "$folder/bad_tile.log"
+    else
+        echo "could not make the database with a moved tile, see $folder/move_tile.log"
+        failed=1
+    fi
 fi
 
 exit $failed

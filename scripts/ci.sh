@@ -39,10 +39,11 @@ function_group() {
 }
 
 # ----------------------------------------------------------------------------
-# Flow: tile through global placement, top synthesis, early sign-off
+# Flow: tile through global placement, top synthesis and floorplan, early sign-off
 # ----------------------------------------------------------------------------
 
 TILE_PLACED=build/ddc_tile/stitch.odb
+TOP_PLANNED=build/ddc_top/pins.odb
 
 flow_group() {
     step tile_place          make ci-place CPUS=0-7 NUM_CORES=8
@@ -52,6 +53,9 @@ flow_group() {
     step tile_early          taskset -c 0-7 signoff run signoff/ddc_tile.toml --early $TILE_PLACED --out $out/tile_early
     step top_synth           make top-synth CPUS=0-7 NUM_CORES=8
     step top_early           taskset -c 0-7 signoff run signoff/ddc_top.toml --early build/ddc_top/synth.v --out $out/top_early
+    step top_floorplan       make top-floorplan TILE_VIEW=detail_place CPUS=0-7 NUM_CORES=8
+    step top_floorplan_check openroad -python -exit scripts/check_floorplan.py ddc_top $TOP_PLANNED --floorplan
+    step top_floorplan_bad   bash scripts/check_floorplan_bad.sh ddc_top $TOP_PLANNED $out/bad_top_floorplan --floorplan
 }
 
 function_group &

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 46000
+cells = 18000
 
 [limits]
 ir_drop_pct = 0.75
@@ -20,3 +20,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 5313

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 30000
 
 [limits]
 ir_drop_pct = 1.75
@@ -57,3 +57,7 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 7.3
+
+[[goal]]
+figure = "die_area_um2"
+max = 72954

@@ -22,14 +22,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Clock tree and repair take 20% more, and the core is 60% full, two high by one wide
-set core_area   [expr {$cell_area * 1.2 / 0.6}]
-set core_width  [expr {ceil(sqrt($core_area / 2.0) / 0.216) * 0.216}]
-set core_height [expr {ceil(2.0 * $core_width / 0.54) * 0.54}]
+# The outline is frozen: the routed tile's cell area at 60%, two high by one wide
+set core_width  49.896
+set core_height 99.900
 set margin      1.08
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
-puts [format "Tile: %.1f um2 of cells with scan, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "Tile: %.1f um2 of cells with scan, core %.3f x %.3f um, %.1f%% before the tree and repair" \
+    $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -44,17 +44,17 @@ set column_gap   [expr {277 * 0.036}]
 set edge_margin  2.16
 set keepout_size 24.0
 
-# Tiles stand in two rows of four with plain channels between them. The strips
-# take the width that brings the outline to 1.5:1, shared 45 to 50 as their
-# contents are, and never less than that.
+# Tiles stand in two rows of four with plain channels between them. The
+# outline is frozen, and the strips take what the tiles leave of its width.
 set tile_span_x  [expr {4 * $tile_width + 3 * $column_gap}]
-set core_height  [expr {ceil((2 * $tile_height + $channel) / 0.54) * 0.54}]
-set die_height   [expr {$core_height + 2 * $edge_margin}]
-set strips       [expr {max(95.0, 1.5 * $die_height - $tile_span_x)}]
-set west_width   [expr {round($strips * 45.0 / 95.0 / 0.216) * 0.216}]
-set east_width   [expr {ceil(($strips - $west_width) / 0.216) * 0.216}]
-set die_width    [expr {ceil(($west_width + $tile_span_x + $east_width) / 0.216) * 0.216}]
+set die_width    333.576
+set die_height   218.700
+set core_height  [expr {$die_height - 2 * $edge_margin}]
+set west_width   45.360
 set east_width   [expr {$die_width - $west_width - $tile_span_x}]
+if {$core_height < 2 * $tile_height + $channel || $east_width < 45.0} {
+    error [format "Top: tiles of %.3f x %.3f um do not fit the frozen outline" $tile_width $tile_height]
+}
 
 puts [format "Top: die %.3f x %.3f um, west strip %.3f um, east strip %.3f um" \
     $die_width $die_height $west_width $east_width]
