@@ -12,7 +12,7 @@ name = "*"
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 45
+load_ff = 60
 
 [[mode]]
 name = "func"

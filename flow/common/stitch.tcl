@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Scan flip-flops of one clock, in a serpentine over columns 5 um wide, so
-# that each chain runs between neighbours and crosses between the strips once
+# that each chain runs between neighbours
 proc located_flops {clock} {
     set band [expr {5.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set keyed {}
@@ -124,7 +124,21 @@ foreach net [$block getNets] {
 if {$level eq "ddc_tile"} {
     stitch [located_flops clk] 0 4
 } else {
-    stitch [located_flops clk] 32 3
+    # Each top chain stays inside one strip, because a link between the
+    # strips is a long wire from a flip-flop: chain 32 in the west, 33 and 34
+    # in the east
+    set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    set west_flops {}
+    set east_flops {}
+    foreach inst [located_flops clk] {
+        if {[lindex [$inst getLocation] 0] < $middle} {
+            lappend west_flops $inst
+        } else {
+            lappend east_flops $inst
+        }
+    }
+    stitch $west_flops 32 1
+    stitch $east_flops 33 2
     stitch [located_flops pclk] 35 1
 }
 
@@ -147,6 +161,26 @@ foreach inst [$block getInsts] {
 # Every port that switches meets a buffer first, the scan ports included, so
 # this runs once the chains own their ports
 buffer_ports -inputs -outputs
+
+# A tile output runs over 200 um of top wire to its register, so the port
+# buffers of the tile are strong ones, kept through repair
+if {$level eq "ddc_tile"} {
+    set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set port_buffers 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] swapMaster $strong_buffer
+                [$iterm getInst] setDoNotTouch 1
+                incr port_buffers
+            }
+        }
+    }
+    puts "Output port buffers made BUFx12f: $port_buffers"
+}
 
 foreach net $untouchable {
     $net setDoNotTouch 1

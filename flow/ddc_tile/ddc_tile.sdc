@@ -52,11 +52,12 @@ set_timing_derate -late  1.05 -net_delay
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 
-# Every output drives about 250 um of unrepeated M6 (0.18 fF/um) to a top register
+# Every output drives up to about 240 um of top wire on M6 and M7, measured
+# at up to 0.25 fF/um where buses run side by side, to a top register
 if {$sdc_mode ne "abstract"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 45 $outputs
+set_load 60 $outputs
 
 # ------------------------------------------------------------------------------
 # Column, coefficient, configuration and prediction ports

@@ -65,9 +65,8 @@ foreach inst [$block getInsts] {
         set west_strip [expr {min($west_strip, [[$inst getBBox] xMin] / double($dbu))}]
     }
 }
-# The top's own chains are stitched from west to east: chain 32 starts in the
-# west strip and ends in the east, 33 and 34 lie in the east strip, and the
-# pclk chain 35 in the west. Their pins stand over the strip they reach.
+# The top's own chains stay inside one strip: chain 32 and the pclk chain 35
+# in the west, 33 and 34 in the east. Their pins stand over their strip.
 set east_strip $west_strip
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ddc_tile"} {
@@ -75,8 +74,8 @@ foreach inst [$block getInsts] {
     }
 }
 set apb       [interface_pins {pclk presetn apb_*}]
-set west_scan [interface_pins {scan_in[32] scan_in[35] scan_out[35]}]
-set east_scan [interface_pins {scan_in[33] scan_in[34] scan_out[32] scan_out[33] scan_out[34]}]
+set west_scan [interface_pins {scan_in[32] scan_out[32] scan_in[35] scan_out[35]}]
+set east_scan [interface_pins {scan_in[33] scan_in[34] scan_out[33] scan_out[34]}]
 
 # Tile k carries chains 4k to 4k+3 and stands in column k mod 4. The chains of
 # the two west columns have their pins over the west strip, those of the two
