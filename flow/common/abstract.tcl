@@ -16,6 +16,73 @@ if {$::env(PREVIOUS) eq "final"} {
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
 
+# The model's clock-to-output arcs follow the latest path through the
+# level, while hold at the next level needs the earliest: flat timing read
+# the tile's outputs 7 to 13 ps earlier than the view did. The ratio of the
+# earliest arrival, with the early derate, to the model's arc is written here,
+# and the next level's constraints derate the arcs by it.
+proc model_arcs {library port} {
+    set start [string first "pin(\"$port\")" $library]
+    if {$start < 0} {
+        return {}
+    }
+    set end [string first "pin(\"" $library [expr {$start + 1}]]
+    set text [string range $library $start [expr {$end < 0 ? "end" : $end - 1}]]
+    set arcs {}
+    foreach {- values} [regexp -all -inline {cell_(?:rise|fall)\([^)]*\) \{[^\}]*?values\("([^"]*)"\)} $text] {
+        lappend arcs [split [string map {" " ""} $values] ,]
+    }
+    return $arcs
+}
+
+set model [open $folder/${level}_$corner.lib]
+set library [read $model]
+close $model
+if {![regexp {index_1\("([^"]*)"\)} $library -> loads] ||
+    [lsort -real [list {*}[string map {, " "} $loads]]] ne [list {*}[string map {, " "} $loads]] ||
+    [expr {[lindex [split $loads ,] 5]}] != 46.08} {
+    error "Abstract: the model's load index is not the one expected"
+}
+set early 1.0
+set early_port ""
+foreach {load index} {1.44 0 46.08 5} {
+    set_load $load [all_outputs]
+    foreach port [get_ports -quiet [all_outputs]] {
+        set name [get_full_name $port]
+        set arcs [model_arcs $library $name]
+        if {$arcs eq {}} {
+            continue
+        }
+        set latest 0.0
+        foreach arc $arcs {
+            set latest [expr {max($latest, [lindex $arc $index])}]
+        }
+        sta::redirect_string_begin
+        report_checks -to $port -path_delay min -format end -digits 3
+        set report [sta::redirect_string_end]
+        set arrival ""
+        foreach line [split $report \n] {
+            if {[lindex $line 0] eq $name && [lindex $line 1] eq "(output)"} {
+                set arrival [lindex $line 3]
+            }
+        }
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        if {$arrival / $latest < $early} {
+            set early [expr {$arrival / $latest}]
+            set early_port "$name at $load fF"
+        }
+    }
+}
+if {$early_port eq ""} {
+    error "Abstract: no output of the model could be compared with its earliest path"
+}
+set ratio [open $folder/${level}_${corner}_early.txt w]
+puts $ratio [format "%.4f %s" $early $early_port]
+close $ratio
+puts [format "Earliest clock-to-output against the model: %.4f (%s)" $early $early_port]
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 }

@@ -67,6 +67,25 @@ set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
+# The tile's timing model gives its latest clock-to-output, so hold reads
+# its arcs at the lowest ratio of earliest path to model that the tile's
+# abstract measured at any corner
+set tile_cells [get_lib_cells -quiet */ddc_tile]
+if {[llength $tile_cells] > 0} {
+    if {[info exists ::env(BUILD)]} {
+        set tile_folder $::env(BUILD)/ddc_tile
+    } else {
+        set tile_folder [file join [file dirname [file normalize [info script]]] ../../build/ddc_tile]
+    }
+    set tile_early 1.0
+    foreach corner {slow typical fast} {
+        set ratio_channel [open $tile_folder/ddc_tile_${corner}_early.txt]
+        set tile_early [expr {min($tile_early, [lindex [read $ratio_channel] 0])}]
+        close $ratio_channel
+    }
+    set_timing_derate -early $tile_early -cell_delay $tile_cells
+}
+
 # ------------------------------------------------------------------------------
 # Port drivers and loads
 # ------------------------------------------------------------------------------
