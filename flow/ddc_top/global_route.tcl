@@ -79,10 +79,14 @@ settle_and_legalise
 # +37.8 ps and sign-off read -31.0 ps at SS (u_lane_5, a settings register
 # on a gated clock to stage 4's product).
 set setup_margin 80
+
+# Hold repair works to 15 ps, as extraction took 6.5 ps from the 8 ps margin
+# here in run signoff_02 (+1.5 ps at FF in sign-off)
+set hold_margin 15
 for {set round 1} {$round <= 3} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 100 -skip_buffer_removal {*}$repair_options
     settle_and_legalise
-    repair_hold -hold_margin 8 -max_buffer_percent 30
+    repair_hold -hold_margin $hold_margin -max_buffer_percent 30
     settle_and_legalise $folder/reports/congestion_repair.rpt
     if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0} {
         break
@@ -111,7 +115,7 @@ if {[sta::worst_slack_cmd min] < 0.0} {
             lappend closed $net
         }
     }
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
     foreach net $closed {
         $net setDoNotTouch 0
     }
