@@ -20,6 +20,7 @@
     "rtl/ddc_captured_queue.sv",
     "rtl/ddc_lane.sv",
     "rtl/ddc_output_stage.sv",
+    "rtl/ddc_crossing.sv",
     "rtl/ddc_top.sv"
   ],
   "inc": [],

@@ -162,6 +162,7 @@ Feeders                 ``ddc_feeder``                         one 40-bit column
 Kernel fetch            ``ddc_kernel_fetch``                   per-row fetch of every tile's next set into its inactive bank
 Kernel table            ``ddc_kernel_table``                   single-port table, fetch ahead of register access
 Tiles                   ``ddc_tile`` (``u_tile_0`` to ``_7``)  5x5 window, multiply-accumulate, round, square, gain, flare, saturate
+Crossings               ``ddc_crossing`` (``u_cross_*``)       launch and capture registers of every net between the two strips
 Prediction rows         ``ddc_prediction_rows``                two delayed rows of predicted intensity
 Captured queue          ``ddc_captured_queue``                 FIFO of inspected captured beats
 Lanes                   ``ddc_lane`` (``u_lane_0`` to ``_7``)  slope, context, residual, flag
@@ -175,9 +176,11 @@ The lanes form the 3x3
 neighbourhood of predicted row n-3 from the tile output and the two prediction
 rows, and read captured row n-3 from the captured queue. Every tile's feed and
 return paths have the same number of register stages, so the eight predictions
-of a column reach the lanes in the same cycle. Every input and output of the
-top is registered at the port, and no path runs combinationally from an input
-to an output.
+of a column reach the lanes in the same cycle. The units of the west strip and
+those of the east strip exchange signals only through crossings, which take
+two cycles each way (section 8.2). Every input and output of the top is
+registered at the port, and no path runs combinationally from an input to an
+output.
 
 4.2 Tile Pipeline
 -----------------
@@ -254,8 +257,17 @@ Setting               Used by                Loaded
 H                     database input         at the accepted database swath start
 H                     captured input         with the match of the captured swath, from the database copy
 gain, flare           tiles                  from the feeders, when the tag enters stage 11 and stage 13
-E, F, T               lanes                  when the tag reaches the lane
+H                     prediction rows        when the tag reaches the prediction register, from the east copy
+E, F, T               lanes                  when the tag reaches the lane, from the east copy
 ====================  =====================  =============================================================
+
+The database input's copy lies in the west strip. The prediction rows and the
+lanes load from an east copy, the capture registers of the settings'
+crossings (section 8.2), which follows the west copy two cycles later. The tag
+reaches the prediction rows at least 19 cycles after the west copy is taken,
+and the lanes at least 449 cycles after, so both load the new values. The next
+swath's copy reaches the east strip at least 40 cycles after the lanes last
+load, the least being at H = 1, so no unit loads a later swath's values.
 
 A captured swath is matched to the oldest database swath that was accepted
 since the last compute reset and has no captured swath yet. A captured swath
@@ -264,20 +276,53 @@ that finds none is handled as given in the Ulladulla-DDC Interface, section 7.
 4.5 Stream Coupling
 -------------------
 
-The database is accepted only while the captured queue already holds the pixel
-that the beat will bring to a lane, captured pixel (n-3, c-3). The captured
-input accepts while the queue has room. Apron rows and columns of the captured
-stream are accepted and dropped.
+The captured input writes every inspected captured pixel into the captured
+queue. A database beat that brings captured pixel (n-3, c-3) to a lane passes
+the skid register of the database input only against a credit for that pixel.
+The credit count, in the west strip, gains one for each pixel sent to the queue
+and loses one for each such beat that passes. Apron rows and columns of the
+captured stream are accepted and dropped.
 
-The captured queue holds inspected pixels only, 64 a row. With the captured
-stream exactly two rows behind (captured beat (n-2, c) offered with database
-beat (n, c)), the queue holds the 67 pixels from (n-3, c-3) to (n-2, c-1) when
-database beat (n, c) is accepted. It also fills during the fixed delay from
-database acceptance to the lane's read, by at most one entry a cycle. Its 128
-entries therefore cover the two-row lag with 61 entries to spare for that delay
-and for a captured stream that runs ahead. A captured stream that lags by more
-than about three rows stalls the database, and one that runs far enough ahead
-to fill the queue is held off by ``cap_ready``.
+The queue lies in the east strip, so its writes cross the die in one direction
+and its reads return in the other. The latencies of the coupling are given
+below.
+
+===========================================================  ========
+Path                                                         Cycles
+===========================================================  ========
+pixel sent to the queue, to its write in the queue           2
+database beat passing the credit gate, to its queue read     19
+queue read, to the count of the captured input               2
+queue read, to the write of a new pixel in its place         7
+===========================================================  ========
+
+A pixel is therefore written at least 18 cycles before a lane reads it, and
+the database input never waits for the write itself.
+
+``cap_ready`` comes from a count in the captured input, never from the queue's
+state across the die. The count gains one for each inspected pixel taken and
+loses one for each read returned from the east. It holds a pixel from the cycle
+after its beat is taken until its read returns, so it exceeds the queue's
+content by at most five (three pixels on their way in and two reads on their
+way back). The ready register also counts the beat that it admits, so the count
+stops at the queue's 128 entries and the queue never overflows.
+
+The queue holds inspected pixels only, 64 a row. With the captured stream
+exactly two rows behind (captured beat (n-2, c) offered with database beat
+(n, c)), the 67 pixels from (n-3, c-3) to (n-2, c-1) are in the count when
+database beat (n, c) passes, and so are the pixels read in the 21 cycles
+before, whose reads have not returned yet. The count therefore stays at or
+below 88 (87 in the workload run), which leaves 40 entries for a captured
+stream that runs ahead.
+A captured stream that lags by more than about three rows stalls the database,
+and one that runs far enough ahead to fill the queue is held off by
+``cap_ready``.
+
+The crossings of the queue reset their launch registers only, so a compute
+reset of two cycles clears the pixels and reads in flight in both directions.
+The minimum compute reset of section 6.2 is longer, so it covers the return
+path, and after it the count, the credit count and the queue are empty
+together.
 
 4.6 Throughput
 --------------
@@ -608,20 +653,81 @@ which leaves 815 ps. The 5% late derate on the logic reduces that to about
 routed tile, the worst setup slack of every arithmetic stage lies within 120 ps
 of that of every other arithmetic stage.
 
-8.2 Bus Delay
+8.2 Crossings
 -------------
 
-The longest bus between a strip and a tile is about 250 um. On M6, at about
-12 ohm and 0.18 fF per um, it has about 3 kohm and 45 fF, and its distributed
-delay of 0.38 RC is about 50 ps (estimate). That fits in one register-to-register
-stage with the driver and the port registers, so these nets have no repeaters.
+Every net between the two strips starts at a launch register at the edge of
+its strip that faces the tiles and ends at a capture register at the facing
+edge of the other strip, with no logic between (``ddc_crossing``). The flow
+puts a strong buffer (BUFx12f or BUFx16f) after the launch register, which
+gives about 200 ps of slew at the far end of 240 um, where a flip-flop alone
+exceeds the library's 320 ps beyond about 110 um. The nets between a strip and
+the tiles are built the same way: a feeder or kernel fetch register drives the
+tile pins directly, and each tile output goes straight into a register of the
+east strip. The tile drives its outputs through strong buffers sized against
+the measured top load. No crossing is then longer than the span of the tiles,
+about 240 um.
+
+The crossings are listed below. Only the valid bits take a reset, on the launch
+register, and the data bits need none.
+
+=====================================  ======  ==============  =======
+Instance                               Bits    Direction       Reset
+=====================================  ======  ==============  =======
+``u_cross_east_active_height``         12      west to east    no
+``u_cross_east_active_edge``           16      west to east    no
+``u_cross_east_active_floor``          12      west to east    no
+``u_cross_east_active_threshold``      32      west to east    no
+``u_cross_east_queue_write``           1       west to east    yes
+``u_cross_east_queue_data``            80      west to east    no
+``u_cross_west_queue_read``            1       east to west    yes
+=====================================  ======  ==============  =======
+
+The compute reset of the east strip and of the lanes crosses register to
+register in one cycle, from the second stage of ``ddc_reset_sync`` to their
+reset registers (section 6.2), and it has no crossing instance. The two ranks
+of one, with a matching register in the west strip, would move every unit's
+reset past the fourth edge of a reset. The only cell between is the
+synchroniser's test-mode bypass, which is fixed in ``func``. The synchroniser
+stands at the west strip's facing edge and the reset registers at the east
+strip's, as for a crossing.
+
+A crossing is a stage of its own, with the budget below at the slow corner, in
+place of the 780 ps of logic of section 8.1. Its clock paths part near the root
+of the tree, so it carries clock OCV on top of the skew. The wire figure is an
+estimate for 240 um on M6 or M7 (about 3.0 kohm and 26 to 60 fF).
+
+==========================================  ==============
+Item                                        Time (ps)
+==========================================  ==============
+cycle                                       1000
+setup uncertainty                           30
+skew                                        30
+clock OCV between the strips                35
+flip-flop clock-to-output and setup         125
+strong buffer                               45
+wire                                        90 to 145
+5% derate on the buffer and wire            7 to 10
+left                                        580 to 638
+==========================================  ==============
+
+The margin is kept free. Logic ahead of the launch register stays in its own
+strip's stage, because a stage full of logic (780 ps) followed by the buffer
+and wire would miss by 180 to 230 ps.
+
+Crossings run on M6 and M7. M4 (about 20 ohm/um) is used in the channel
+between the tile rows only for nets under about 150 um, and the edge registers
+stand within about 50 um of the channel. A net at minimum width on M6 or M7
+longer than about 300 um exceeds the slew limit on its own RC whatever drives
+it, which the edge registers avoid.
 
 Measured on the routed top (run ``signoff_02``, record ``top_trials_05``),
-nets from strip to strip span up to 391 um, and the extracted wires on M6
-and M7 have 12.6 ohm/um and 0.11 to 0.25 fF/um, the upper figure where
-other buses run on the next tracks. The delay fits, but the slew at the far
-end does not: 105 to 106 pins of such nets, from 203 um up, exceed the
-library's 320 ps at SS. This is open (``signoff/pending``, item
+before the crossings, nets from strip to strip span up to 391 um, and the
+extracted wires on M6 and M7 have 12.6 ohm/um and 0.11 to 0.25 fF/um, the
+upper figure where other buses run on the next tracks. The delay fits, but the
+slew at the far end does not: 105 to 106 pins of such nets, from 203 um up,
+exceed the library's 320 ps at SS. No routed run has been made with the
+crossings yet, so this is still open (``signoff/pending``, item
 ``top_slew``).
 
 8.3 Port Budgets

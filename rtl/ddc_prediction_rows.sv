@@ -96,13 +96,15 @@ module ddc_prediction_rows (
     end
 
     // Queue read
-    // The captured queue lies far from these counters, so its read is taken
-    // from a register, loaded one beat early from the incoming prediction and
-    // the counters' next values
+    // The captured queue lies far from these counters, so the position test
+    // of its read is taken from a register, loaded one beat early from the
+    // counters' next values. The tile outputs feed registers only, since
+    // their nets cross from the tiles, so the prediction's valid and tag are
+    // applied after it.
     logic [12:0] next_row;
     logic [6:0]  next_column;
     logic [12:0] next_last_row;
-    logic        early_result;
+    logic        early_position;
 
     assign next_row      = ~first_valid ? row
                          : beat_column == 7'd69 ? beat_row + 13'd1 : beat_row;
@@ -112,14 +114,13 @@ module ddc_prediction_rows (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            early_result <= 1'b0;
+            early_position <= 1'b0;
         end else begin
-            early_result <= pred_valid & ~pred_swath_start & (next_row >= 13'd6)
-                          & (next_row <= next_last_row) & (next_column >= 7'd6);
+            early_position <= (next_row >= 13'd6) & (next_row <= next_last_row) & (next_column >= 7'd6);
         end
     end
 
-    assign queue_read = early_result;
+    assign queue_read = first_valid & ~first_swath_start & early_position;
 
     early_read : assert property (@(posedge clk) !rst_n || queue_read == result);
 

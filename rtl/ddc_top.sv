@@ -69,6 +69,11 @@ module ddc_top (
     // beside what they reset, and all of them release in the same cycle. The
     // port readies also take the synchroniser's output, and defect_valid its
     // twin's, so they still drop in the first cycle of a reset.
+    //
+    // The east and lane registers are themselves the far end of a crossing
+    // from the synchroniser, so they have no crossing instance. Its two ranks,
+    // and a matching stage in the west, would move every unit's reset past
+    // the fourth edge.
     logic       unit_rst_n;
     logic       east_rst_n;
     logic [7:0] lane_rst_n;
@@ -232,6 +237,15 @@ module ddc_top (
     logic [11:0] active_floor;
     logic [31:0] active_threshold;
 
+    // Far ends of the crossings
+    logic [11:0] east_active_height;
+    logic [15:0] east_active_edge;
+    logic [11:0] east_active_floor;
+    logic [31:0] east_active_threshold;
+    logic        east_queue_write;
+    logic [79:0] east_queue_data;
+    logic        west_queue_read;
+
     logic        match_valid;
     logic [11:0] match_height;
     logic        match_pop;
@@ -303,7 +317,7 @@ module ddc_top (
         .match_pop         (match_pop),
         .queue_write       (queue_write),
         .queue_data        (queue_data),
-        .queue_read        (queue_read),
+        .queue_read        (west_queue_read),
         .cap_framing_error (cap_framing_error),
         .cap_swath_dropped (cap_swath_dropped),
         .busy              (cap_busy)
@@ -564,6 +578,67 @@ module ddc_top (
     );
 
     // ------------------------------------------------------------------------
+    // Crossings between the strips
+    // ------------------------------------------------------------------------
+
+    // Every net between the strips runs from a launch register at the edge of
+    // its own strip to a capture register at the edge of the other, with no
+    // logic between, and takes two cycles. The settings need no reset, since
+    // a compute reset of two cycles flushes their reset values through.
+
+    // Settings
+    ddc_crossing #(.WIDTH(12)) u_cross_east_active_height (
+        .clk   (clk),
+        .rst_n (unit_rst_n),
+        .in    (active_height),
+        .out   (east_active_height)
+    );
+
+    ddc_crossing #(.WIDTH(16)) u_cross_east_active_edge (
+        .clk   (clk),
+        .rst_n (unit_rst_n),
+        .in    (active_edge),
+        .out   (east_active_edge)
+    );
+
+    ddc_crossing #(.WIDTH(12)) u_cross_east_active_floor (
+        .clk   (clk),
+        .rst_n (unit_rst_n),
+        .in    (active_floor),
+        .out   (east_active_floor)
+    );
+
+    ddc_crossing #(.WIDTH(32)) u_cross_east_active_threshold (
+        .clk   (clk),
+        .rst_n (unit_rst_n),
+        .in    (active_threshold),
+        .out   (east_active_threshold)
+    );
+
+    // Captured stream
+    ddc_crossing #(.WIDTH(1), .RESET(1'b1)) u_cross_east_queue_write (
+        .clk   (clk),
+        .rst_n (unit_rst_n),
+        .in    (queue_write),
+        .out   (east_queue_write)
+    );
+
+    ddc_crossing #(.WIDTH(80)) u_cross_east_queue_data (
+        .clk   (clk),
+        .rst_n (unit_rst_n),
+        .in    (queue_data),
+        .out   (east_queue_data)
+    );
+
+    // Queue reads, returned to the captured input's count
+    ddc_crossing #(.WIDTH(1), .RESET(1'b1)) u_cross_west_queue_read (
+        .clk   (clk),
+        .rst_n (east_rst_n),
+        .in    (queue_read),
+        .out   (west_queue_read)
+    );
+
+    // ------------------------------------------------------------------------
     // Prediction rows and captured queue
     // ------------------------------------------------------------------------
 
@@ -582,7 +657,7 @@ module ddc_top (
         .pred_valid       (pred_valid[0]),
         .pred_swath_start (pred_swath_start[0]),
         .pred_data        (pred_data),
-        .active_height    (active_height),
+        .active_height    (east_active_height),
         .queue_read       (queue_read),
         .lane_valid       (lane_valid),
         .lane_result      (lane_result),
@@ -595,8 +670,8 @@ module ddc_top (
         .clk         (clk),
         .rst_n       (east_rst_n),
         .scan_enable (scan_enable),
-        .write       (queue_write),
-        .write_data  (queue_data),
+        .write       (east_queue_write),
+        .write_data  (east_queue_data),
         .read        (queue_read),
         .read_data   (captured)
     );
@@ -615,9 +690,9 @@ module ddc_top (
         .column         (lane_column[35:0]),
         .captured       (captured[9:0]),
         .swath_tag      (lane_swath_start),
-        .edge_threshold (active_edge),
-        .floor          (active_floor),
-        .threshold      (active_threshold),
+        .edge_threshold (east_active_edge),
+        .floor          (east_active_floor),
+        .threshold      (east_active_threshold),
         .result         (lane_data[16:0])
     );
 
@@ -629,9 +704,9 @@ module ddc_top (
         .column         (lane_column[71:36]),
         .captured       (captured[19:10]),
         .swath_tag      (lane_swath_start),
-        .edge_threshold (active_edge),
-        .floor          (active_floor),
-        .threshold      (active_threshold),
+        .edge_threshold (east_active_edge),
+        .floor          (east_active_floor),
+        .threshold      (east_active_threshold),
         .result         (lane_data[33:17])
     );
 
@@ -643,9 +718,9 @@ module ddc_top (
         .column         (lane_column[107:72]),
         .captured       (captured[29:20]),
         .swath_tag      (lane_swath_start),
-        .edge_threshold (active_edge),
-        .floor          (active_floor),
-        .threshold      (active_threshold),
+        .edge_threshold (east_active_edge),
+        .floor          (east_active_floor),
+        .threshold      (east_active_threshold),
         .result         (lane_data[50:34])
     );
 
@@ -657,9 +732,9 @@ module ddc_top (
         .column         (lane_column[143:108]),
         .captured       (captured[39:30]),
         .swath_tag      (lane_swath_start),
-        .edge_threshold (active_edge),
-        .floor          (active_floor),
-        .threshold      (active_threshold),
+        .edge_threshold (east_active_edge),
+        .floor          (east_active_floor),
+        .threshold      (east_active_threshold),
         .result         (lane_data[67:51])
     );
 
@@ -671,9 +746,9 @@ module ddc_top (
         .column         (lane_column[179:144]),
         .captured       (captured[49:40]),
         .swath_tag      (lane_swath_start),
-        .edge_threshold (active_edge),
-        .floor          (active_floor),
-        .threshold      (active_threshold),
+        .edge_threshold (east_active_edge),
+        .floor          (east_active_floor),
+        .threshold      (east_active_threshold),
         .result         (lane_data[84:68])
     );
 
@@ -685,9 +760,9 @@ module ddc_top (
         .column         (lane_column[215:180]),
         .captured       (captured[59:50]),
         .swath_tag      (lane_swath_start),
-        .edge_threshold (active_edge),
-        .floor          (active_floor),
-        .threshold      (active_threshold),
+        .edge_threshold (east_active_edge),
+        .floor          (east_active_floor),
+        .threshold      (east_active_threshold),
         .result         (lane_data[101:85])
     );
 
@@ -699,9 +774,9 @@ module ddc_top (
         .column         (lane_column[251:216]),
         .captured       (captured[69:60]),
         .swath_tag      (lane_swath_start),
-        .edge_threshold (active_edge),
-        .floor          (active_floor),
-        .threshold      (active_threshold),
+        .edge_threshold (east_active_edge),
+        .floor          (east_active_floor),
+        .threshold      (east_active_threshold),
         .result         (lane_data[118:102])
     );
 
@@ -713,9 +788,9 @@ module ddc_top (
         .column         (lane_column[287:252]),
         .captured       (captured[79:70]),
         .swath_tag      (lane_swath_start),
-        .edge_threshold (active_edge),
-        .floor          (active_floor),
-        .threshold      (active_threshold),
+        .edge_threshold (east_active_edge),
+        .floor          (east_active_floor),
+        .threshold      (east_active_threshold),
         .result         (lane_data[135:119])
     );
 
