@@ -144,14 +144,21 @@ module ddc_lane (
     // Stage 3: slope plus floor, context
     // ------------------------------------------------------------------------
 
+    logic [1:0]         stage02_context;
     logic [15:0]        stage03_slope_floor;
     logic [1:0]         stage03_context;
+    logic [7:0]         stage03_threshold;
     logic signed [13:0] stage03_residual;
     logic [11:0]        stage03_magnitude;
 
+    // The context's threshold is selected here, not in stage 4, because the
+    // select ahead of the product missed setup at the top
+    assign stage02_context = {{2'd0, stage02_gy} >= active_edge, {2'd0, stage02_gx} >= active_edge};
+
     always_ff @(posedge clk) begin
         stage03_slope_floor <= {2'd0, stage02_gx} + {2'd0, stage02_gy} + {4'd0, active_floor};
-        stage03_context     <= {{2'd0, stage02_gy} >= active_edge, {2'd0, stage02_gx} >= active_edge};
+        stage03_context     <= stage02_context;
+        stage03_threshold   <= active_threshold[8*stage02_context +: 8];
         stage03_residual    <= stage02_residual;
         stage03_magnitude   <= stage02_magnitude;
     end
@@ -160,18 +167,15 @@ module ddc_lane (
     // Stage 4: threshold product in two halves
     // ------------------------------------------------------------------------
 
-    logic [7:0]         context_threshold;
     logic [19:0]        stage04_product_low;
     logic [19:0]        stage04_product_high;
     logic [1:0]         stage04_context;
     logic signed [13:0] stage04_residual;
     logic [11:0]        stage04_magnitude;
 
-    assign context_threshold = active_threshold[8*stage03_context +: 8];
-
     always_ff @(posedge clk) begin
-        stage04_product_low  <= {16'd0, context_threshold[3:0]} * {4'd0, stage03_slope_floor};
-        stage04_product_high <= {16'd0, context_threshold[7:4]} * {4'd0, stage03_slope_floor};
+        stage04_product_low  <= {16'd0, stage03_threshold[3:0]} * {4'd0, stage03_slope_floor};
+        stage04_product_high <= {16'd0, stage03_threshold[7:4]} * {4'd0, stage03_slope_floor};
         stage04_context      <= stage03_context;
         stage04_residual     <= stage03_residual;
         stage04_magnitude    <= stage03_magnitude;
@@ -196,17 +200,13 @@ module ddc_lane (
     // stage register that feeds its use, so the last pixels of the previous
     // swath still see their own values
     logic stage01_tag;
-    logic stage02_tag;
     logic edge_clock;
-    logic threshold_clock;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage01_tag <= 1'b0;
-            stage02_tag <= 1'b0;
         end else begin
             stage01_tag <= stage00_tag;
-            stage02_tag <= stage01_tag;
         end
     end
 
@@ -219,19 +219,8 @@ module ddc_lane (
     );
 
     always_ff @(posedge edge_clock) begin
-        active_edge  <= edge_threshold;
-        active_floor <= floor;
-    end
-
-    ddc_clock_gate u_threshold_gate (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (stage02_tag),
-        .scan_enable (scan_enable),
-        .gated_clk   (threshold_clock)
-    );
-
-    always_ff @(posedge threshold_clock) begin
+        active_edge      <= edge_threshold;
+        active_floor     <= floor;
         active_threshold <= threshold;
     end
 
