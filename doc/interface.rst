@@ -96,7 +96,8 @@ and ready are both high. Neither ready depends on the other stream's valid.
 
 ``db_ready`` is low while the database input waits for the captured pixel that
 the next beat needs, and at a swath boundary while ``run`` is 0.
-``cap_ready`` is low while the captured queue is full. Both are low while the
+``cap_ready`` is low while the captured input's count of pixels in the queue
+or on their way to or from it reaches the queue's 128 entries. Both are low while the
 compute domain is in reset (section 8).
 
 The defect output gives one beat for every inspected column, with
@@ -344,13 +345,13 @@ First beats after ``rst_n``                  ``cap_ready`` rises one cycle after
                                              of section 7. Each input drops beats until its next swath start.
 ``presetn`` falls during an APB access       ``apb_pready`` is low while the APB reset lasts. An access already handed to
                                              ``clk`` completes there with its effect, including the address increment of a
-                                             ``KERNEL_DATA_HIGH`` read. The APB side keeps that request until it is
-                                             acknowledged and takes no new access before. The reset acts two or three
-                                             ``pclk`` edges after ``presetn`` falls, so whether an access in progress has
-                                             been handed over is free, and a read after the reset shows the outcome.
-First APB access after ``presetn``           An access whose setup phase lies in the first ``pclk`` cycle after the
-                                             synchronised release completes normally, after the acknowledge of any request
-                                             still pending.
+                                             ``KERNEL_DATA_HIGH`` read, and every later access runs after it. The reset acts
+                                             two or three ``pclk`` edges after ``presetn`` falls, so whether an access in
+                                             progress has been handed over is free, and a read after the reset shows the
+                                             outcome.
+First APB access after ``presetn``           An access whose setup phase starts in any ``pclk`` cycle after ``presetn``
+                                             rises, including the cycles before the synchronised release, completes
+                                             normally.
 ``presetn`` alone during stream traffic      No effect on the streams, the output or the registers.
 Both resets together                         Both domains return to reset values and the kernel table is kept. The first
                                              accesses and beats follow the rows above.

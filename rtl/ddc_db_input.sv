@@ -279,8 +279,9 @@ module ddc_db_input (
     // Skid queue and credit gate
     // ------------------------------------------------------------------------
 
-    // A beat that needs captured pixel (n-3, c-3) waits here until the queue
-    // holds it. The two entries cover the beats already granted by the ready
+    // A beat that needs captured pixel (n-3, c-3) waits here until that pixel
+    // has been sent to the queue, which it reaches at least 18 cycles before
+    // the lane reads it. The two entries cover the beats already granted by the ready
     // register, so the gate never stalls the port register.
     logic [1:0]           skid_count;
     logic [1:0]           skid_count_next;
