@@ -29,34 +29,34 @@ proc model_arcs {library port} {
     set end [string first "pin(\"" $library [expr {$start + 1}]]
     set text [string range $library $start [expr {$end < 0 ? "end" : $end - 1}]]
     set arcs {}
-    foreach {- values} [regexp -all -inline {cell_(?:rise|fall)\([^)]*\) \{[^\}]*?values\("([^"]*)"\)} $text] {
-        lappend arcs [split [string map {" " ""} $values] ,]
+    foreach {- loads values} [regexp -all -inline \
+        {cell_(?:rise|fall)\([^)]*\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)} $text] {
+        lappend arcs [list [split [string map {" " ""} $loads] ,] [split [string map {" " ""} $values] ,]]
     }
     return $arcs
 }
 
+# Every output is compared at each load of its table up to 100 fF, which
+# covers the longest top wire
 set model [open $folder/${level}_$corner.lib]
 set library [read $model]
 close $model
-if {![regexp {index_1\("([^"]*)"\)} $library -> loads] ||
-    [lsort -real [list {*}[string map {, " "} $loads]]] ne [list {*}[string map {, " "} $loads]] ||
-    [expr {[lindex [split $loads ,] 5]}] != 46.08} {
-    error "Abstract: the model's load index is not the one expected"
-}
 set early 1.0
 set early_port ""
-foreach {load index} {1.44 0 46.08 5} {
-    set_load $load [all_outputs]
-    foreach port [get_ports -quiet [all_outputs]] {
-        set name [get_full_name $port]
-        set arcs [model_arcs $library $name]
-        if {$arcs eq {}} {
-            continue
+set compared 0
+foreach port [get_ports -quiet [all_outputs]] {
+    set name [get_full_name $port]
+    set latest {}
+    foreach arc [model_arcs $library $name] {
+        lassign $arc loads values
+        foreach load $loads value $values {
+            if {$load <= 100.0 && (![dict exists $latest $load] || $value > [dict get $latest $load])} {
+                dict set latest $load $value
+            }
         }
-        set latest 0.0
-        foreach arc $arcs {
-            set latest [expr {max($latest, [lindex $arc $index])}]
-        }
+    }
+    dict for {load value} $latest {
+        set_load $load $port
         sta::redirect_string_begin
         report_checks -to $port -path_delay min -format end -digits 3
         set report [sta::redirect_string_end]
@@ -69,19 +69,20 @@ foreach {load index} {1.44 0 46.08 5} {
         if {![string is double -strict $arrival]} {
             continue
         }
-        if {$arrival / $latest < $early} {
-            set early [expr {$arrival / $latest}]
+        incr compared
+        if {$arrival / $value < $early} {
+            set early [expr {$arrival / $value}]
             set early_port "$name at $load fF"
         }
     }
 }
-if {$early_port eq ""} {
+if {$compared == 0} {
     error "Abstract: no output of the model could be compared with its earliest path"
 }
 set ratio [open $folder/${level}_${corner}_early.txt w]
 puts $ratio [format "%.4f %s" $early $early_port]
 close $ratio
-puts [format "Earliest clock-to-output against the model: %.4f (%s)" $early $early_port]
+puts [format "Earliest clock-to-output against the model: %.4f (%s), %d arcs compared" $early $early_port $compared]
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/$level.lef
