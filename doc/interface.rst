@@ -335,7 +335,9 @@ Event                                        Outcome
                                              results in flight are lost, and ``defect_valid`` stays low until the first
                                              result after the reset.
 ``rst_n`` falls during an APB access         The access, and every access that starts while the compute reset lasts,
-                                             completes with ``apb_pslverr`` and has no effect.
+                                             completes with ``apb_pslverr`` and has no effect. An access whose request
+                                             reaches ``clk`` only after the compute reset has ended, as with a reset of
+                                             minimum length in its setup phase, runs normally on the reset values.
 First APB access after ``rst_n``             An access whose setup phase lies in the first ``pclk`` cycle after ``rst_n``
                                              rises completes normally, because the compute side leaves reset within three
                                              ``clk`` edges, less than one ``pclk`` cycle.

@@ -458,9 +458,52 @@ Reset              Own domain                                                   
 ``rst_n`` alone    Every ``clk`` register, counter, valid and status bit returns   The APB side runs on, and refuses accesses
                    to its reset value, and so do the settings copy and the swath   while the compute reset lasts.
                    matching. SRAM contents are kept.
-``presetn`` alone  The APB side returns to idle.                                   Unchanged.
+``presetn`` alone  The APB side returns to idle, and an access in progress is      No register changes. A request that
+                   abandoned.                                                      ``clk`` has taken runs to its end.
 both               Both domains return to reset values. SRAM contents are kept.    None.
 =================  ==============================================================  ==========================================
+
+Each half of the APB handshake is reset by its own domain. The APB reset sets
+the request toggle to 0 and empties the held request. The compute reset clears
+the request in progress and sets the acknowledge toggle equal to the
+synchronised request toggle in every cycle, which answers each request at once.
+The two toggle synchronisers and the APB side's copy of the acknowledge have no
+reset, because they must follow the other domain through a reset of their own.
+With both resets applied together, the request toggle is 0 from the third
+``pclk`` edge of the reset, and every handshake register is defined before
+either reset ends.
+
+The compute side takes a request only when the previous one is answered, and
+it runs only a request that carries a held access. The effect of a reset of one
+domain alone on the handshake is given below.
+
+=====================================  =========================================================================
+Case                                   Outcome
+=====================================  =========================================================================
+``presetn`` alone, no request in       The request toggle returns to 0. If it was 1, the compute side
+flight                                 acknowledges the change without a register access within five ``clk``
+                                       cycles, so the acknowledge reaches the APB side before the release.
+``presetn`` alone, request taken by    The request runs to its end with its effect, and its answer is
+``clk``                                discarded. If the reset changed the request toggle before the request
+                                       ended, no acknowledge is sent for it. Otherwise the APB side waits
+                                       for its acknowledge.
+``presetn`` alone, request not yet     The request is withdrawn and never runs. This can happen only to a
+taken                                  request that waits behind one cut by an earlier APB reset, because the
+                                       compute side otherwise takes a request within three ``clk`` edges.
+First access after ``presetn``         Its setup phase may start in any cycle after ``presetn`` rises. The
+                                       access is held until the synchronised release and until every
+                                       acknowledge still due has arrived. In ``clk`` it runs after a request
+                                       taken before the reset has ended.
+``rst_n`` alone, request in flight     Answered with ``apb_pslverr`` and read data 0 when the synchronised
+                                       reset takes hold. A response in the first cycle of the reset still
+                                       answers the request. The request never runs after the release.
+``rst_n`` alone, new request           Every request that reaches ``clk`` during the reset is answered at
+                                       once with ``apb_pslverr`` and does not run.
+``rst_n`` alone, request not yet in    An access reaches ``clk`` two to three ``pclk`` cycles after its setup
+``clk``                                phase. If the compute reset ends before that, the access runs normally
+                                       on the registers as the reset left them.
+First access after ``rst_n``           A request that reaches ``clk`` after the release runs normally.
+=====================================  =========================================================================
 
 6.3 Modes and Clock Gating
 --------------------------
@@ -599,9 +642,10 @@ tile     M1 to M5         own grid, supply pins on M5 straps
 top      M1 to M7         M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
 =======  ===============  ========================================================================
 
-The buses between the strips and the tiles run on M6 over the tile rows and on
-M4 in the channel between the rows. They are driven from registers in the
-strips and have no repeaters (section 8.2).
+The nets between the strips and the tiles run on M6 and M7 over the tile rows
+from registers at the strips' facing edges, each through a strong buffer, and
+have no repeaters. M4 in the channel carries only nets under about 150 um
+(section 8.2).
 
 7.4 Power Grid and IR Drop
 --------------------------

@@ -57,9 +57,10 @@ module ddc_apb_bridge (
     logic own_request;
     logic pready_q;
     logic pending;
+    logic response_arrived;
+    logic blocked;
     logic start;
     logic issue;
-    logic response_arrived;
     logic complete;
 
     ddc_bit_sync u_acknowledge_sync (
@@ -68,30 +69,43 @@ module ddc_apb_bridge (
         .data_out (acknowledge_synced)
     );
 
-    // A request left over from an APB reset is still pending when the next
-    // access starts, so that access waits for the old acknowledge first
+    // An access waits while the clk side still owes an acknowledge, which
+    // after an APB reset can be the answer to a request that the reset cut
     assign pending          = request_toggle ^ acknowledge_seen;
-    assign start            = apb_psel_q & (~apb_penable_q | access_waiting);
-    assign issue            = start & ~pending & apb_reset_n;
     assign response_arrived = acknowledge_synced ^ acknowledge_seen;
+    assign blocked          = pending | response_arrived;
+    assign start            = apb_psel_q & (~apb_penable_q | access_waiting);
+    assign issue            = start & ~blocked & apb_reset_n;
     assign complete         = response_arrived & own_request & apb_reset_n;
 
-    // The toggle pair has no reset, so a request that was handed over before
-    // an APB reset is still answered and never sent twice
+    // The reset returns the request toggle to 0, which the clk side answers
+    // without an access. The seen acknowledge has no reset and keeps following
+    // the synchroniser, so every acknowledge still owed shows as pending.
     always_ff @(posedge pclk) begin
-        request_toggle   <= request_toggle ^ issue;
+        if (!apb_reset_n) begin
+            request_toggle <= 1'b0;
+        end else begin
+            request_toggle <= request_toggle ^ issue;
+        end
+    end
+
+    always_ff @(posedge pclk) begin
         acknowledge_seen <= acknowledge_synced;
+    end
+
+    // A setup phase in the last cycles of the synchronised reset is held until
+    // the release, because a master reset by presetn itself can start then
+    always_ff @(posedge pclk) begin
+        access_waiting <= start & (blocked | ~apb_reset_n);
     end
 
     always_ff @(posedge pclk) begin
         if (!apb_reset_n) begin
-            access_waiting <= 1'b0;
-            own_request    <= 1'b0;
-            pready_q       <= 1'b0;
+            own_request <= 1'b0;
+            pready_q    <= 1'b0;
         end else begin
-            access_waiting <= start & pending;
-            own_request    <= issue | (own_request & ~response_arrived);
-            pready_q       <= complete;
+            own_request <= issue | (own_request & ~response_arrived);
+            pready_q    <= complete;
         end
     end
 
@@ -99,22 +113,31 @@ module ddc_apb_bridge (
 
     // Held request, loaded from the bus in the access phase
     logic        held_clock;
+    logic        held_valid;
     logic        held_write;
     logic [9:0]  held_address;
     logic [31:0] held_wdata;
 
     ddc_clock_gate u_held_gate (
         .clk         (pclk),
-        .rst_n       (1'b1),
+        .rst_n       (apb_reset_n),
         .enable      (issue),
         .scan_enable (scan_enable),
         .gated_clk   (held_clock)
     );
 
     always_ff @(posedge held_clock) begin
-        held_write   <= apb_pwrite;
-        held_address <= apb_paddr[11:2];
-        held_wdata   <= apb_pwdata;
+        if (!apb_reset_n) begin
+            held_valid   <= 1'b0;
+            held_write   <= 1'b0;
+            held_address <= '0;
+            held_wdata   <= '0;
+        end else begin
+            held_valid   <= 1'b1;
+            held_write   <= apb_pwrite;
+            held_address <= apb_paddr[11:2];
+            held_wdata   <= apb_pwdata;
+        end
     end
 
     // Read data and error
@@ -146,9 +169,16 @@ module ddc_apb_bridge (
 
     logic request_synced;
     logic request_seen;
-    logic new_request;
-    logic unanswered;
-    logic reset_answer;
+    logic request_taken;
+    logic request_cancelled;
+    logic captured_valid;
+    logic request_change;
+    logic busy;
+    logic take;
+    logic finish;
+    logic dropped;
+    logic live_response;
+    logic refuse;
     logic answer;
 
     ddc_bit_sync u_request_sync (
@@ -157,20 +187,42 @@ module ddc_apb_bridge (
         .data_out (request_synced)
     );
 
-    assign new_request  = request_synced ^ request_seen;
-    assign unanswered   = request_seen ^ acknowledge_toggle;
-    assign reset_answer = ~rst_n & ~response_valid & (new_request | unanswered);
-    assign answer       = response_valid | reset_answer;
+    // A request is taken only when the previous one is answered. The request
+    // toggle changes under a request in progress only when an APB reset cuts
+    // it, so that request is finished without an acknowledge. A request that
+    // carries no held access, as after an APB reset, is acknowledged at once.
+    assign request_change = request_synced ^ request_seen;
+    assign busy           = request_seen ^ acknowledge_toggle;
+    assign take           = request_change & ~busy & rst_n;
+    assign finish         = busy & (response_valid | (request_taken & ~captured_valid));
+    assign dropped        = request_cancelled | request_change;
+    assign live_response  = response_valid & busy & ~dropped;
+    assign refuse         = ~rst_n & (request_synced ^ acknowledge_toggle);
+    assign answer         = (finish & ~dropped & rst_n) | refuse;
 
-    // In reset the seen toggle follows the request toggle, so no request is
-    // run again after the release, and each one is answered with an error
+    // In reset both toggles follow the synchronised request toggle, so every
+    // request is answered with an error and none runs after the release
     always_ff @(posedge clk) begin
-        request_seen  <= request_synced;
-        request_valid <= new_request & rst_n;
-        if (answer) begin
+        if (!rst_n) begin
+            request_seen       <= request_synced;
             acknowledge_toggle <= request_synced;
+            request_taken      <= 1'b0;
+            request_cancelled  <= 1'b0;
+        end else begin
+            request_taken     <= take;
+            request_cancelled <= busy & ~finish & dropped;
+            if (take) begin
+                request_seen <= request_synced;
+            end else if (finish & dropped) begin
+                request_seen <= acknowledge_toggle;
+            end
+            if (finish & ~dropped) begin
+                acknowledge_toggle <= request_seen;
+            end
         end
     end
+
+    assign request_valid = request_taken & captured_valid;
 
     // Request capture
     logic        capture_clock;
@@ -179,12 +231,13 @@ module ddc_apb_bridge (
     ddc_clock_gate u_capture_gate (
         .clk         (clk),
         .rst_n       (1'b1),
-        .enable      (new_request),
+        .enable      (take),
         .scan_enable (scan_enable),
         .gated_clk   (capture_clock)
     );
 
     always_ff @(posedge capture_clock) begin
+        captured_valid   <= held_valid;
         request_write    <= held_write;
         captured_address <= held_address;
         request_wdata    <= held_wdata;
@@ -192,7 +245,8 @@ module ddc_apb_bridge (
 
     assign request_address = {captured_address, 2'b00};
 
-    // Response capture
+    // Response capture. The reset alone does not open the gate, because the
+    // last answer may still be on its way into pclk.
     logic answer_clock;
 
     ddc_clock_gate u_answer_gate (
@@ -204,7 +258,7 @@ module ddc_apb_bridge (
     );
 
     always_ff @(posedge answer_clock) begin
-        if (response_valid) begin
+        if (live_response) begin
             answer_rdata <= response_rdata;
             answer_error <= response_error;
         end else begin

@@ -60,7 +60,7 @@ reason = "acknowledge toggle of the APB handshake, taken into pclk by a two-stag
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.held_write", "u_apb.held_address", "u_apb.held_wdata"]
+from   = ["u_apb.held_valid", "u_apb.held_write", "u_apb.held_address", "u_apb.held_wdata"]
 reason = "held in pclk from the request toggle until its acknowledge, and captured in clk only when the synchronised request toggle changes"
 
 [[crossing]]
