@@ -95,9 +95,9 @@ stage-slack:
 	    openroad -exit -no_init scripts/stage_slack.tcl
 
 cell-breakdown:
-	openroad -python -exit scripts/cell_breakdown.py build/ddc_tile/detail_place.odb --plan 23000 \
+	openroad -python -exit scripts/cell_breakdown.py build/ddc_tile/detail_place.odb --plan 18000 \
 	    --report build/ddc_tile/reports/cell_breakdown.txt
-	openroad -python -exit scripts/cell_breakdown.py build/ddc_top/detail_place.odb --plan 18000 \
+	openroad -python -exit scripts/cell_breakdown.py build/ddc_top/detail_place.odb --plan 30000 \
 	    --report build/ddc_top/reports/cell_breakdown.txt
 
 pictures:

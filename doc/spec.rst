@@ -792,17 +792,45 @@ every output       ``clk``       400 ps           570 ps
 8.4 Cell Budgets
 ----------------
 
-Cells are counted at the first synthesis. The planned counts below are
-estimates. The locked ceiling is twice each plan figure. At most 28% of the
-cells of each level are SLVT, and LVT is unrestricted.
+Cells are counted at synthesis. The first plan gave 23,000 cells a tile and
+18,000 at the top. The first synthesis at the largest tap set (21) gave 17,755
+cells a tile, and the top synthesized to 30,332, most of it in the eight
+lanes, so the planned sizes are 18,000 a tile and 30,000 at the top. The
+locked cells figure is the planned size, and sign-off allows 1.5 times it. At
+most 28% of the cells of each level are SLVT, and LVT is unrestricted. The
+planned sizes and the synthesized counts at the RTL freeze (commit
+``a12a861``, with the crossings) are given below.
 
-=========  =================  ===================  ===========================================
-Level      Planned cells      Ceiling              Includes
-=========  =================  ===================  ===========================================
-tile       23,000             46,000               21 multipliers, adder tree, two banks
-top        18,000             36,000               about 3,000 SRAM hold buffers
-block      202,000            none                 eight tiles and the top
-=========  =================  ===================  ===========================================
+=========  =============  =================  ============  ======================================
+Level      Planned cells  Allowed (1.5 x)    Synthesized   Includes
+=========  =============  =================  ============  ======================================
+tile       18,000         27,000             17,755        21 multipliers, adder tree, two banks
+top        30,000         45,000             31,327        eight lanes, strips, crossings
+block      174,000        none               173,367       eight tiles and the top
+=========  =============  =================  ============  ======================================
+
+The top's synthesized cells are divided among its units as given below. Hold
+buffers come on top at the clock tree, up to about 3,000 at the SRAM inputs
+(run ``top_route_03`` took 2,392).
+
+==============================  ===========
+Unit                            Cells
+==============================  ===========
+eight lanes                     22,312
+prediction rows                 1,945
+database input                  1,824
+feeders                         1,152
+registers                       908
+captured input                  764
+APB bridge                      534
+crossings (seven)               618
+output stage                    482
+kernel fetch                    255
+captured queue                  240
+kernel table                    222
+resets and glue                 71
+total                           31,327
+==============================  ===========
 
 8.5 Outline Check
 -----------------
