@@ -69,7 +69,8 @@
       "+test=reset_apb",
       "+test=reset_both +seed=3",
       "+test=kernel_write",
-      "+test=registers"
+      "+test=registers",
+      "+test=pause"
     ],
     "timescale": "1ns/1ps"
   },

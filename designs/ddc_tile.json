@@ -38,7 +38,8 @@
       "+test=gaps +seed=2",
       "+test=extreme",
       "+test=reset +seed=3",
-      "+test=flush"
+      "+test=flush",
+      "+test=gating +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

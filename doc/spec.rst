@@ -256,7 +256,7 @@ Setting               Used by                Loaded
 ====================  =====================  =============================================================
 H                     database input         at the accepted database swath start
 H                     captured input         with the match of the captured swath, from the database copy
-gain, flare           tiles                  from the feeders, when the tag enters stage 11 and stage 13
+gain, flare           tiles                  from the feeders, when the tag enters stage 9 and stage 12
 H                     prediction rows        when the tag reaches the prediction register, from the east copy
 E, F, T               lanes                  when the tag reaches the lane, from the east copy
 ====================  =====================  =============================================================
@@ -859,17 +859,28 @@ Run                 Content
 ``fields``          clear, dark and saturating fields
 ``swaths``          back-to-back swaths with new gain, flare, thresholds and H, a commit in
                     every position, a commit between the database and captured swath starts
-``reset_compute``   ``rst_n`` alone in mid-traffic at minimum length, an access in the first
-                    cycle after, a reset between the database and captured swath starts
+``reset_compute``   ``rst_n`` alone in mid-traffic at minimum length, ``rst_n`` alone in every
+                    ``pclk`` cycle of a read and of a kernel write, accesses in the first
+                    ``pclk`` cycle after, a reset between the database and captured swath
+                    starts
 ``reset_apb``       ``presetn`` alone in each cycle of an APB handshake at minimum length,
-                    an access in the first cycle after
+                    an access in the first ``pclk`` cycle after, before the synchronised
+                    release
 ``reset_both``      both resets together from a random start state, then normal traffic
 ``kernel_write``    kernel writes while running and while stopped but not idle, the run bit
 ``registers``       every register, unmapped offsets, write-one-to-clear bits, framing errors
+``pause``           the database paused for 80 cycles with the captured stream at full rate,
+                    ``cap_ready`` holding it off at the queue's 128 entries, then the same
+                    pause ended by a compute reset
 ==================  ===========================================================================
 
 The tile has its own testbench, which checks every prediction against the
-model and asserts the 14-cycle latency. The project's own scripts cover flat
+model and asserts the 14-cycle latency. It also predicts ``pred_data`` in
+every cycle, valid or not and in reset, from a model of the stage registers
+and their clock gates as section 6.3 states them, so that a gate that opens
+when it should not, or stays closed in reset, changes an output that the
+bench checks. Its ``gating`` run holds resets long enough to carry every
+stage's register out to ``pred_data``. The project's own scripts cover flat
 timing across both levels, the SLVT share, utilization, channel widths, stage
 balance, the scan shift simulation, a four-state reset simulation from random
 start states in which no control output is unknown after reset, and the

@@ -88,6 +88,7 @@ module ddc_tile_tb;
     int    gap_percent = 0;
     int    reset_column = -1;
     int    flush_column = -1;
+    int    double_period = 0;
     int    write_delay_max = 24;
     int    late_percent = 0;
 
@@ -158,6 +159,188 @@ module ddc_tile_tb;
             pipe[i] = in_reset ? '0 : pipe[i - 1];
         pipe[0] = in_reset ? '0 : driven;
     endtask
+
+    // ------------------------------------------------------------------------
+    // Register model
+    // ------------------------------------------------------------------------
+
+    // Each stage is modelled by what its registers stand for: the amplitude
+    // from stage 2, the scaled square from stage 10 and the intensity from
+    // stage 13. Every register loads only when its gate pulses, so pred_data
+    // is known in every cycle, valid or not, including the flush in a reset.
+
+    typedef struct {
+        bit     known;
+        int     amplitude;
+        longint scaled;
+        int     intensity;
+    } content_t;
+
+    bit          model_valid [LATENCY + 1];
+    bit          model_swath [LATENCY + 1];
+    bit          model_row_start;
+    logic [39:0] model_column;
+    bit          model_column_known = 1'b0;
+    bit          model_write;
+    bit          model_write_bank;
+    logic [1:0]  model_write_word;
+    logic [63:0] model_write_data;
+    bit          model_write_known = 1'b0;
+    bit          model_bank;
+    logic [7:0]  model_window [5][5];
+    bit          model_window_known [5];
+    logic [63:0] model_coefficient [2][4];
+    bit          model_coefficient_known [2][4];
+    logic [11:0] model_gain;
+    bit          model_gain_known = 1'b0;
+    logic [11:0] model_flare;
+    bit          model_flare_known = 1'b0;
+    content_t    model_stage [2:LATENCY];
+
+    int model_checked = 0;
+    int model_reset_checked = 0;
+
+    function automatic int amplitude_of(input logic [255:0] set);
+        int sum;
+        int tap;
+        sum = 0;
+        tap = 0;
+        for (int row = 0; row < 5; row++)
+            for (int column = 0; column < 5; column++)
+                if (!((row == 0 || row == 4) && (column == 0 || column == 4))) begin
+                    sum += int'(model_window[row][column]) * int'($signed(set[12 * tap +: 12]));
+                    tap++;
+                end
+        return (sum + 1024) >>> 11;
+    endfunction
+
+    function automatic int intensity_of(input longint scaled, input logic [11:0] flare);
+        longint sum;
+        sum = scaled + longint'(flare);
+        return sum > 4095 ? 4095 : int'(sum);
+    endfunction
+
+    initial begin
+        for (int k = 2; k <= LATENCY; k++)
+            model_stage[k].known = 1'b0;
+        for (int column = 0; column < 5; column++)
+            model_window_known[column] = 1'b0;
+        for (int bank = 0; bank < 2; bank++)
+            for (int word = 0; word < 4; word++)
+                model_coefficient_known[bank][word] = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        bit          in_reset;
+        bit          open [LATENCY + 1];
+        bit          gain_open;
+        bit          flare_open;
+        bit          set_known;
+        logic [255:0] set;
+
+        // Gate enables before the edge
+        in_reset = !rst_n;
+        for (int k = 1; k <= LATENCY; k++)
+            open[k] = model_valid[k - 1] || in_reset;
+        gain_open  = (model_valid[8] && model_swath[8]) || in_reset;
+        flare_open = (model_valid[11] && model_swath[11]) || in_reset;
+
+        // Stages 14 down to 3
+        for (int k = LATENCY; k > 2; k--) begin
+            if (open[k]) begin
+                model_stage[k] = model_stage[k - 1];
+                if (k == 10) begin
+                    model_stage[k].known  = model_stage[k - 1].known && model_gain_known;
+                    model_stage[k].scaled = (longint'(model_stage[k - 1].amplitude) * longint'(model_stage[k - 1].amplitude)
+                                             * longint'(model_gain) + 8192) >>> 14;
+                end
+                if (k == 13) begin
+                    model_stage[k].known     = model_stage[k - 1].known && model_flare_known;
+                    model_stage[k].intensity = intensity_of(model_stage[k - 1].scaled, model_flare);
+                end
+            end
+        end
+
+        // Stage 2 from the window and the selected bank
+        if (open[2]) begin
+            set_known = 1'b1;
+            for (int column = 0; column < 5; column++)
+                set_known &= model_window_known[column];
+            for (int word = 0; word < 4; word++) begin
+                set[64 * word +: 64] = model_coefficient[model_bank][word];
+                set_known &= model_coefficient_known[model_bank][word];
+            end
+            model_stage[2].known     = set_known;
+            model_stage[2].amplitude = amplitude_of(set);
+        end
+
+        // Gain and flare
+        if (gain_open) begin
+            model_gain       = cfg_gain;
+            model_gain_known = !$isunknown(cfg_gain);
+        end
+        if (flare_open) begin
+            model_flare       = cfg_flare;
+            model_flare_known = !$isunknown(cfg_flare);
+        end
+
+        // Coefficient words
+        for (int bank = 0; bank < 2; bank++)
+            for (int word = 0; word < 4; word++)
+                if ((model_write && model_write_bank == bank && model_write_word == word) || in_reset) begin
+                    model_coefficient[bank][word]       = model_write_data;
+                    model_coefficient_known[bank][word] = model_write_known;
+                end
+
+        // Window, newest column at index 4
+        if (open[1]) begin
+            for (int column = 0; column < 4; column++) begin
+                for (int row = 0; row < 5; row++)
+                    model_window[row][column] = model_window[row][column + 1];
+                model_window_known[column] = model_window_known[column + 1];
+            end
+            for (int row = 0; row < 5; row++)
+                model_window[row][4] = model_column[8 * (4 - row) +: 8];
+            model_window_known[4] = model_column_known;
+        end
+
+        // Bank select
+        if (in_reset)
+            model_bank = 1'b1;
+        else if (model_valid[0] && model_swath[0])
+            model_bank = 1'b0;
+        else if (model_valid[0] && model_row_start)
+            model_bank = !model_bank;
+
+        // Valids and tags
+        for (int k = LATENCY; k > 0; k--) begin
+            model_valid[k] = !in_reset && model_valid[k - 1];
+            model_swath[k] = !in_reset && model_swath[k - 1];
+        end
+
+        // Boundary registers
+        model_valid[0]     = !in_reset && col_valid;
+        model_swath[0]     = !in_reset && col_swath_start;
+        model_row_start    = !in_reset && col_row_start;
+        model_column       = col_data;
+        model_column_known = !$isunknown(col_data);
+        model_write        = !in_reset && coef_write;
+        model_write_bank   = coef_bank;
+        model_write_word   = coef_word;
+        model_write_data   = coef_data;
+        model_write_known  = !$isunknown({coef_bank, coef_word, coef_data});
+    end
+
+    always @(negedge clk) begin
+        if (model_stage[LATENCY].known) begin
+            model_checked++;
+            if (!rst_n)
+                model_reset_checked++;
+            if (pred_data !== 12'(model_stage[LATENCY].intensity))
+                fail($sformatf("pred_data %0d, the register model gives %0d (pred_valid %b, rst_n %b)",
+                               pred_data, model_stage[LATENCY].intensity, pred_valid, rst_n));
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Stimulus state
@@ -356,6 +539,63 @@ module ddc_tile_tb;
         dark_checked  = 0;
     endtask
 
+    // Every coefficient word loads coef_data in a reset. Taps of -256 to 255
+    // keep the flushed intensities apart and mostly below saturation.
+    function automatic logic [63:0] small_coefficients();
+        logic [63:0] word;
+        word = 64'($urandom);
+        for (int tap = 0; tap < 5; tap++)
+            word[12 * tap +: 12] = 12'($signed(9'($urandom)));
+        return word;
+    endfunction
+
+    // The first reset flushes random columns and coefficients into every
+    // stage, so each stage holds other content than the stage before it. A
+    // gate that opens while idle copies it forward, and the second reset
+    // carries every stage out to pred_data.
+    task automatic double_reset();
+        int first_cycles;
+        int idle_cycles;
+
+        first_cycles = LATENCY + int'($urandom % 4);
+        idle_cycles  = 1 + int'($urandom % 6);
+        idle_inputs();
+        coef_data = small_coefficients();
+
+        // Low gain and flare until the swath restarts, for the same reason
+        cfg_gain  = 12'(128 + $urandom % 384);
+        cfg_flare = 12'($urandom % 64);
+        rst_n = 1'b0;
+        repeat (first_cycles) begin
+            @(negedge clk);
+            cycle++;
+            advance_pipe(1'b1);
+            check_outputs();
+            idle_inputs();
+            coef_data = small_coefficients();
+        end
+        rst_n = 1'b1;
+        repeat (idle_cycles) begin
+            @(negedge clk);
+            cycle++;
+            advance_pipe(1'b0);
+            check_outputs();
+            idle_inputs();
+        end
+        rst_n = 1'b0;
+        repeat (FLUSH_CYCLES) begin
+            @(negedge clk);
+            cycle++;
+            advance_pipe(1'b1);
+            check_outputs();
+            idle_inputs();
+            coef_data = small_coefficients();
+        end
+        rst_n = 1'b1;
+        $display("resets of %0d and %0d cycles, %0d idle cycles between, at cycle %0d",
+                 first_cycles, FLUSH_CYCLES, idle_cycles, cycle);
+    endtask
+
     // ------------------------------------------------------------------------
     // Main sequence
     // ------------------------------------------------------------------------
@@ -365,6 +605,8 @@ module ddc_tile_tb;
         int watchdog;
         bit restarted;
         bit flushed;
+        int double_resets;
+        int next_double;
 
         if ($value$plusargs("period_ns=%f", period_ns))
             half_period = period_ns * 0.5ns;
@@ -401,6 +643,11 @@ module ddc_tile_tb;
             "flush": begin
                 case_name = "tile_basic";
                 flush_column = 1500;
+            end
+            "gating": begin
+                case_name = "tile_random";
+                gap_percent = 20;
+                double_period = 700;
             end
             default: begin
                 $display("unknown test %s", test_name);
@@ -452,6 +699,8 @@ module ddc_tile_tb;
         watchdog = 40 * column_count + 2000;
         restarted = 0;
         flushed = 0;
+        double_resets = 0;
+        next_double = double_period;
         while (next_column < column_count || write_pending) begin
             @(negedge clk);
             cycle++;
@@ -478,6 +727,16 @@ module ddc_tile_tb;
                 bank_shadow[0] = bank_zero_at(row_index + 1);
                 write_bank_zero();
                 $display("reset at cycle %0d, restart at column %0d", cycle, next_column);
+                continue;
+            end
+
+            if (double_period > 0 && next_column >= next_double) begin
+                next_double += double_period;
+                double_resets++;
+                double_reset();
+                restart_at_swath(swath_start_before(next_column - 1));
+                bank_shadow[0] = bank_zero_at(row_index + 1);
+                write_bank_zero();
                 continue;
             end
 
@@ -513,8 +772,14 @@ module ddc_tile_tb;
             fail($sformatf("dark reset not applied, or %0d idle outputs checked after it", dark_checked));
         if (flush_column >= 0)
             $display("%0d idle outputs checked against the flare after the dark reset", dark_checked);
+        if (double_period > 0 && double_resets < 3)
+            fail($sformatf("%0d double resets applied, 3 expected", double_resets));
+        if (double_period > 0 && model_reset_checked < 3 * FLUSH_CYCLES)
+            fail($sformatf("%0d outputs checked against the register model in reset", model_reset_checked));
+        $display("%0d outputs checked against the register model, %0d of them in reset", model_checked, model_reset_checked);
         $display("%0d predictions, %0d checked, %0d errors", predictions_seen, predictions_checked, errors);
-        if (errors == 0 && predictions_seen >= column_count && predictions_checked > column_count / 2)
+        if (errors == 0 && predictions_seen >= column_count && predictions_checked > column_count / 2
+                && model_checked > cycle / 2)
             $display("BENCH PASS");
         else
             $display("BENCH FAIL");

@@ -215,6 +215,14 @@ module ddc_top_tb;
     int cap_extra_offset  = -1;
     int cap_start_epoch   [0:MAX_SWATHS-1];
 
+    // database pause with the captured stream running ahead
+    bit db_paused         = 1'b0;
+    bit cap_ahead         = 1'b0;
+    int queue_taken       = 0;
+    int queue_needed      = 0;
+    int queue_most        = 0;
+    int cap_held_off      = 0;
+
     // status bits that the traffic so far must have set
     bit expect_db_framing  = 1'b0;
     bit expect_cap_framing = 1'b0;
@@ -457,6 +465,9 @@ module ddc_top_tb;
                     db_started             = db_swath;
                     db_start_cycle[db_swath] = cycle;
                 end
+                if (db_swath >= resume_swath && db_offset / ROW_BEATS >= 6 && db_offset % ROW_BEATS >= 6) begin
+                    queue_needed = queue_needed + 1;
+                end
                 db_offset = db_offset + 1;
                 if (db_offset == swath_beats[db_swath]) begin
                     db_swath  = db_swath + 1;
@@ -494,6 +505,11 @@ module ddc_top_tb;
                         last_flag_cycle = cycle;
                     end
                 end
+                if (cap_start_epoch[cap_swath] == reset_epoch && cap_swath >= resume_swath
+                    && cap_offset / ROW_BEATS >= 3 && cap_offset / ROW_BEATS < swath_beats[cap_swath] / ROW_BEATS - 3
+                    && cap_offset % ROW_BEATS >= 3 && cap_offset % ROW_BEATS < ROW_BEATS - 3) begin
+                    queue_taken = queue_taken + 1;
+                end
                 cap_offset = cap_offset + 1;
                 if (cap_offset == swath_beats[cap_swath]) begin
                     cap_swath  = cap_swath + 1;
@@ -515,7 +531,8 @@ module ddc_top_tb;
                 cap_junk_active = 1'b1;
             end else if (streams_on && cap_swath < total_swaths) begin
                 global = swath_base[cap_swath] + cap_offset;
-                hold   = !((global + CAPTURE_LAG < db_offered) || (db_swath > cap_swath));
+                hold   = !((global + CAPTURE_LAG < db_offered) || (db_swath > cap_swath)
+                           || (cap_ahead && db_swath == cap_swath));
                 if (cap_offset == 0 && cap_swath > cap_start_allowed) begin
                     hold = 1'b1;
                 end
@@ -551,7 +568,7 @@ module ddc_top_tb;
                 db_data        <= {db_random, ~db_random};
                 db_junk_active = 1'b1;
             end else if (streams_on && db_swath < total_swaths) begin
-                hold = 1'b0;
+                hold = db_paused;
                 if (db_offset == 0 && (config_ready < db_swath || cap_started < db_swath - 1)) begin
                     hold = 1'b1;
                 end
@@ -648,6 +665,28 @@ module ddc_top_tb;
     function automatic bit swath_results_complete(input int v);
         return exp_swath > v || (exp_swath == v && exp_offset >= swath_results[v]);
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Captured queue bound
+    // ------------------------------------------------------------------------
+
+    // Every inspected captured pixel taken stays in the queue until the
+    // database beat that needs it has passed, so the pixels taken less those
+    // needed never exceed the queue's 128 entries.
+    localparam int QUEUE_ENTRIES = 128;
+
+    always @(negedge clk) begin
+        if (outputs_judged && queue_taken - queue_needed > queue_most) begin
+            queue_most = queue_taken - queue_needed;
+            if (queue_most > QUEUE_ENTRIES) begin
+                report_error($sformatf("%0d captured pixels taken and not yet needed, more than the queue holds",
+                                       queue_most));
+            end
+        end
+        if (db_paused && cap_valid === 1'b1 && cap_ready === 1'b0) begin
+            cap_held_off = cap_held_off + 1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Reset monitors
@@ -903,9 +942,12 @@ module ddc_top_tb;
         compute_reset_released();
     endtask
 
-    // Status bits are cleared by the reset, so the expected ones restart too.
+    // Status bits are cleared by the reset, so the expected ones restart too,
+    // and so does the count of queued pixels.
     task automatic compute_reset_released();
         reset_epoch        = reset_epoch + 1;
+        queue_taken        = 0;
+        queue_needed       = 0;
         expect_db_framing  = 1'b0;
         expect_cap_framing = 1'b0;
         expect_cap_dropped = 1'b0;
@@ -1304,6 +1346,120 @@ module ddc_top_tb;
             configure_swath(v);
         end
         finish_traffic();
+        compute_reset_in_accesses();
+    endtask
+
+    // rst_n falls in pclk cycle k of an access (k = 0 is the setup phase),
+    // the given number of clk cycles into it
+    task automatic compute_reset_during(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                        input int k, input int delay);
+        fork
+            begin
+                apb_transfer(write, address, wdata, fork_rdata, fork_error, fork_aborted);
+            end
+            begin
+                @(posedge pclk);
+                repeat (k) @(posedge pclk);
+                wait_clk(delay);
+                compute_reset(4);
+            end
+        join
+    endtask
+
+    // A cut access ran before the reset took hold, is refused with no effect,
+    // or reached clk only after the release and ran there on the reset
+    // values. The last only in the first cycles, because the acknowledge
+    // takes at least three pclk edges to return, so a request has reached clk
+    // by cycle span - 3. The access that follows in the first pclk cycle
+    // after rst_n rises completes normally.
+    task automatic compute_reset_in_accesses();
+        logic [31:0] value;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] pattern;
+        logic [63:0] old_word;
+        logic [63:0] zero_word;
+        logic [63:0] late_zero;
+        int          span;
+        int          address;
+        int          refused;
+        int          late;
+
+        read_register(GAIN, value);
+        span    = apb_last_edges;
+        refused = 0;
+        late    = 0;
+        for (int k = 0; k <= span; k++) begin
+            for (int delay = 0; delay < 5; delay = delay + 4) begin
+                // read of a written setting
+                write_register(GAIN, 32'h0000_0123 + k);
+                compute_reset_during(1'b0, GAIN, 32'h0, k, delay);
+                refused = refused + int'(fork_error);
+                if (fork_error ? fork_rdata !== 32'h0
+                               : (fork_rdata !== 32'h0000_0123 + k && fork_rdata !== 32'h0000_0400)) begin
+                    report_error($sformatf("rst_n in cycle %0d of a read: data 0x%08h, PSLVERR %b", k, fork_rdata,
+                                           fork_error));
+                end
+                late = late + int'(!fork_error && fork_rdata === 32'h0000_0400);
+                if (!fork_error && fork_rdata === 32'h0000_0400 && k > span - 3) begin
+                    report_error($sformatf("read cut by rst_n in cycle %0d ran after the release", k));
+                end
+                expect_register(GAIN, 32'h0000_0400);
+
+                // kernel word write
+                address = 8'h40 + 2 * k + delay;
+                pattern = 32'hC300_0000 + 256 * k + delay;
+                zero_word = {32'h0F0F_0000 + k, 32'h0000_F0F0 + delay};
+                late_zero = {~pattern, 32'h0};
+                write_register(KERNEL_ADDRESS, 32'h0);
+                write_register(KERNEL_DATA_LOW, zero_word[31:0]);
+                write_register(KERNEL_DATA_HIGH, zero_word[63:32]);
+                write_register(KERNEL_ADDRESS, address);
+                write_register(KERNEL_DATA_LOW, ~pattern);
+                write_register(KERNEL_DATA_HIGH, pattern);
+                old_word = {pattern, ~pattern};
+                write_register(KERNEL_ADDRESS, address);
+                write_register(KERNEL_DATA_LOW, pattern);
+                compute_reset_during(1'b1, KERNEL_DATA_HIGH, ~pattern, k, delay);
+                refused = refused + int'(fork_error);
+                write_register(KERNEL_ADDRESS, address);
+                read_register(KERNEL_DATA_LOW, low);
+                read_register(KERNEL_DATA_HIGH, high);
+                write_register(KERNEL_ADDRESS, 32'h0);
+                read_register(KERNEL_DATA_LOW, value);
+                read_register(KERNEL_DATA_HIGH, zero_word[63:32]);
+                zero_word[31:0] = value;
+                if (fork_error ? ({high, low} !== old_word || zero_word === late_zero)
+                               : !({high, low} === {~pattern, pattern} && zero_word !== late_zero
+                                   || {high, low} === old_word && zero_word === late_zero)) begin
+                    report_error($sformatf("rst_n in cycle %0d of a kernel write: word 0x%016h, word 0 0x%016h, PSLVERR %b",
+                                           k, {high, low}, zero_word, fork_error));
+                end
+                late = late + int'(!fork_error && zero_word === late_zero);
+                if (!fork_error && zero_word === late_zero && k > span - 3) begin
+                    report_error($sformatf("kernel write cut by rst_n in cycle %0d ran after the release", k));
+                end
+                table_model[address] = {high, low};
+                table_known[address] = 1'b1;
+                table_model[0]       = zero_word;
+                table_known[0]       = 1'b1;
+            end
+        end
+
+        // an access in the first pclk cycle after rst_n rises, at every phase
+        for (int delay = 0; delay < 5; delay++) begin
+            write_register(GAIN, 32'h0000_0ABC);
+            @(posedge pclk);
+            wait_clk(delay);
+            compute_reset(4);
+            write_register(GAIN, 32'h0000_0987 + delay);
+            expect_register(GAIN, 32'h0000_0987 + delay);
+        end
+        $display("RESET rst_n in every cycle of %0d-edge accesses: of %0d cut accesses %0d refused, %0d ran after the release",
+                 span, 4 * (span + 1), refused, late);
+        if (refused == 0 || refused == 4 * (span + 1)) begin
+            report_error("bench: the resets cut no access, or every one");
+        end
     endtask
 
     task automatic run_reset_both();
@@ -1342,8 +1498,8 @@ module ddc_top_tb;
     endtask
 
     // presetn falls in pclk cycle k of a transfer (k = 0 is the setup phase)
-    // and the next transfer starts in the first cycle after the synchronised
-    // release.
+    // and the next transfer starts in the first pclk cycle after presetn
+    // rises, before the synchronised release.
     task automatic apb_reset_during(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                     input int k);
         fork
@@ -1355,10 +1511,6 @@ module ddc_top_tb;
                 apb_reset(4);
             end
         join
-        if (!fork_aborted) begin
-            while (!(presetn === 1'b1)) @(posedge clk);
-        end
-        align_after_apb_reset();
     endtask
 
     task automatic run_reset_apb();
@@ -1429,6 +1581,62 @@ module ddc_top_tb;
             end
         end
         expect_register(HEIGHT, {20'h0, swath_config(total_swaths - 1)[95:84]});
+    endtask
+
+    // The database stops for about a row while the captured stream runs on at
+    // full rate until cap_ready holds it off. The first pause ends and the
+    // swath runs on; the second ends in a compute reset of minimum length.
+    localparam int PAUSE_CYCLES = 80;
+
+    task automatic pause_database();
+        int taken_before;
+        queue_most   = 0;
+        cap_held_off = 0;
+        db_paused    = 1'b1;
+        cap_ahead    = 1'b1;
+        taken_before = queue_taken;
+        wait_clk(PAUSE_CYCLES);
+        $display("PAUSE at swath %0d beat %0d: %0d captured pixels taken, %0d at most in the queue, cap_ready low for %0d cycles",
+                 db_swath, db_offset, queue_taken - taken_before, queue_most, cap_held_off);
+        if (queue_taken == taken_before) begin
+            report_error("no captured pixel taken while the database paused");
+        end
+        if (cap_held_off == 0) begin
+            report_error("cap_ready never held off the captured stream while the database paused");
+        end
+        if (queue_most != QUEUE_ENTRIES) begin
+            report_error($sformatf("the captured stream was held off at %0d queued pixels, not at the queue's %0d",
+                                   queue_most, QUEUE_ENTRIES));
+        end
+    endtask
+
+    task automatic run_pause();
+        program_kernel();
+        start_traffic();
+        configure_swath(0);
+        configure_swath(1);
+
+        // pause and resume in mid-swath
+        wait_db_position(0, 8 * ROW_BEATS + 20);
+        pause_database();
+        db_paused = 1'b0;
+        cap_ahead = 1'b0;
+        while (!swath_results_complete(0)) @(posedge clk);
+        if (mismatches != 0) begin
+            report_error("results after the database pause differ from the vectors");
+        end
+
+        // pause again and reset the compute domain while held off
+        wait_db_position(1, 8 * ROW_BEATS + 33);
+        pause_database();
+        compute_reset(4);
+        db_paused = 1'b0;
+        cap_ahead = 1'b0;
+        resume_after_compute_reset(1'b0);
+        for (int v = resume_swath + 1; v < total_swaths; v++) begin
+            configure_swath(v);
+        end
+        finish_traffic();
     endtask
 
     task automatic run_kernel_write();
@@ -1631,6 +1839,7 @@ module ddc_top_tb;
             "zones":         case_name = "zones";
             "fields":        case_name = "fields";
             "swaths":        case_name = "swaths";
+            "pause":         case_name = "stalls";
             default:         case_name = "small";
         endcase
         case (test_name)
@@ -1649,7 +1858,7 @@ module ddc_top_tb;
         $display("TEST %s seed %0d", test_name, seed);
         case (test_name)
             "workload", "stalls", "zones", "fields", "swaths", "reset_compute", "reset_apb", "reset_both",
-            "kernel_write", "registers": ;
+            "kernel_write", "registers", "pause": ;
             default: report_stuck({"unknown test ", test_name});
         endcase
 
@@ -1732,6 +1941,15 @@ module ddc_top_tb;
         wait_setup("reset_both", selected);
         if (selected) begin
             run_reset_both();
+            end_run();
+        end
+    end
+
+    initial begin
+        bit selected;
+        wait_setup("pause", selected);
+        if (selected) begin
+            run_pause();
             end_run();
         end
     end
