@@ -86,13 +86,19 @@ clock-report:
 flat-timing:
 	CPUS=$(CPUS) NUM_CORES=$(NUM_CORES) bash scripts/flat_timing.sh
 
-.PHONY: stage-slack cell-breakdown pictures
+.PHONY: stage-slack cloned-registers cell-breakdown pictures
 
 # Per-stage setup slack of the tile, the hand-off's per-stage slack report
 stage-slack:
 	STAGE_DB=build/ddc_tile/final.odb STAGE_ROUTED=1 STAGE_SPEF=build/ddc_tile/final.spef \
 	    STAGE_REPORT=build/ddc_tile/reports/stage_slack.txt \
 	    openroad -exit -no_init scripts/stage_slack.tcl
+
+# Cloned registers of the routed tile with the loads they split, the
+# hand-off's clone list; the top's clone stage clones none
+cloned-registers:
+	CLONE_DB=build/ddc_tile/final.odb CLONE_REPORT=build/ddc_tile/reports/cloned_registers_routed.txt \
+	    openroad -exit -no_init scripts/clone_report.tcl
 
 cell-breakdown:
 	openroad -python -exit scripts/cell_breakdown.py build/ddc_tile/detail_place.odb --plan 18000 \

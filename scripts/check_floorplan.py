@@ -199,8 +199,9 @@ if placed:
 else:
     report("macros_placed", not unplaced, f"{len(macros)} macros, {len(unplaced)} unplaced")
 
-# Fill and decap cells (CORE_SPACER) go in after routing and are not counted
-logic = [inst for inst in cells if inst.getMaster().getType() != "CORE_SPACER"]
+# Fill and decap cells (CORE_SPACER) go in after routing, and taps are part
+# of the rows, so neither is counted, as in the outline's derivation
+logic = [inst for inst in cells if inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in logic) / dbu / dbu
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu / dbu
 core_area = core.dx() * core.dy() / dbu / dbu

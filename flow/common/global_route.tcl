@@ -38,9 +38,10 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 100 {*}$repair_options
-# Hold is repaired to 12 ps, because extraction took about 2 ps from it in
-# the routed tile and flat timing reads hold inside a tile 4 to 6 ps worse
-repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+# Hold is repaired to 8 ps, which extraction left at 5.8 ps in run
+# signoff_02. A 12 ps margin took 330 more hold buffers and 24 um2, which
+# the frozen outline's 60% does not hold.
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
 
 # Moved and new cells are legalised and only their nets routed again
 global_route -start_incremental
