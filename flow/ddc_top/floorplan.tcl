@@ -118,7 +118,9 @@ lappend west_macros {*}[instances_of fakeram_256x64]
 set core_top [expr {$edge_margin + $core_height}]
 stack_macros $west_macros 0.0 MY $edge_margin $core_top
 
-set east_x [expr {$die_width - [microns [[$db findMaster fakeregfile_128x64] getWidth]]}]
+# The rows end on the site grid, 18 nm short of the frozen die's east edge
+set core_east [microns [[[ord::get_db_block] getCoreArea] xMax]]
+set east_x [expr {$core_east - [microns [[$db findMaster fakeregfile_128x64] getWidth]]}]
 stack_macros $east_macros $east_x R0 $edge_margin [expr {$die_height - $keepout_size}]
 
 # ------------------------------------------------------------------------------
