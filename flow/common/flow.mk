@@ -61,7 +61,7 @@ export TOP_RTL
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(PROJECT)/flow/ddc_top/config.mk
 
 .PHONY: synth floorplan place tile-synth tile-floorplan tile-place top-synth top-floorplan top-place \
-        tile-abstract ci-place tile-cts tile-route tile-gds top-cts top-route top-gds top-abstract route
+        tile-abstract ci-place tile-cts tile-route tile-gds top-cts top-global-route top-route top-gds top-abstract route
 
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
@@ -193,14 +193,18 @@ ECO_ROUTE = $(OPENROAD) $(ECO_TCL)
 
 # The last timing fixes are one ECO on the routed top, in the flow's own mode:
 # func clocks with scan_enable free, so that its hold repair also covers the
-# shift paths. Its reroute has not yet been seen to converge on the top
-# (runs/top_route_09), so the default makes the final database from the
-# routed one; TOP_ECO=1 adds the ECO stage.
+# shift paths. Its reroute now stays local, but the router's write-back
+# crashes (SIGSEGV in dbITerm::setAccessPoint) once a repair has changed a
+# cell's master, so the default makes the final database from the routed
+# one; TOP_ECO=1 adds the ECO stage.
 TOP_ECO ?= 0
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),eco,detail_route)
 
-top-route: top-cts
+# Global routing alone, so that a run can be judged before detailed routing
+top-global-route: top-cts
 	@FLOW_CORNERS="slow fast" $(call run_stage,ddc_top,global_route,cts,$(PROJECT)/flow/ddc_top/hold.tcl $(PROJECT)/flow/ddc_top/strips.tcl $(PROJECT)/flow/ddc_top/long_nets.tcl)
+
+top-route: top-global-route
 	@$(call run_stage,ddc_top,detail_route,global_route)
 	@if [ "$(TOP_ECO)" = 1 ]; then \
 	    ECO_MODE=flow FLOW_CORNERS="slow fast" LEVEL=ddc_top STAGE=eco PREVIOUS=detail_route \
