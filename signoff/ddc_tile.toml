@@ -9,7 +9,7 @@ gds = "build/ddc_tile/final.gds"
 # Budgets against the top registers around the tile, derived in the SDC
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
+input_ns = [0.03, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 60

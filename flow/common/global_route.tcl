@@ -39,8 +39,8 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 100 {*}$repair_options
 # Hold is repaired to 8 ps, which extraction left at 5.8 ps in run
-# signoff_02. A 12 ps margin took 330 more hold buffers and 24 um2, which
-# the frozen outline's 60% does not hold.
+# signoff_02. A 12 ps margin took 186 more hold buffers and 14 um2, which
+# the frozen outline's 60% does not hold (record tile_route_04).
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30
 
 # Moved and new cells are legalised and only their nets routed again

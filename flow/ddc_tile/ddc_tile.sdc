@@ -69,7 +69,9 @@ set_load 60 $outputs
 #           40 ps in hand
 #   output  250 um of M6 about 50 ps, top setup about 30 ps, uncertainty 30 ps
 #           and skew about 60 ps; 300 ps keeps over 100 ps in hand
-# The minimum of 0 assumes no clock-to-output at all, so hold is pessimistic.
+# Every data input comes from a top register at the strip's edge through a
+# BUFx16f, over 35 ps at FF, so 30 ps is the least input delay. Hold beyond
+# that is repaired once at the top, not in each of the eight tiles.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -88,7 +90,7 @@ foreach port $inputs {
 }
 
 set_input_delay  {*}$outside -max 300 $data_inputs
-set_input_delay  {*}$outside -min 0   $data_inputs
+set_input_delay  {*}$outside -min 30  $data_inputs
 set_input_delay  {*}$outside -max $scan_enable_max [get_ports scan_enable]
 set_input_delay  {*}$outside -min 0   [get_ports scan_enable]
 set_output_delay {*}$outside -max 300 $outputs
