@@ -163,10 +163,11 @@ foreach inst [$block getInsts] {
 buffer_ports -inputs -outputs
 
 # A tile output runs over 200 um of top wire to its register, so the port
-# buffers of the tile are strong ones, kept through repair
+# buffers of the tile are strong ones, kept through repair once their
+# supply pins are connected
+set port_buffers {}
 if {$level eq "ddc_tile"} {
     set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-    set port_buffers 0
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
             continue
@@ -174,12 +175,11 @@ if {$level eq "ddc_tile"} {
         foreach iterm [[$bterm getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 [$iterm getInst] swapMaster $strong_buffer
-                [$iterm getInst] setDoNotTouch 1
-                incr port_buffers
+                lappend port_buffers [$iterm getInst]
             }
         }
     }
-    puts "Output port buffers made BUFx12f: $port_buffers"
+    puts "Output port buffers made BUFx12f: [llength $port_buffers]"
 }
 
 foreach net $untouchable {
@@ -191,5 +191,10 @@ estimate_parasitics -placement
 repair_design
 settle_strip_cells
 global_connect
+
+# global_connect passes over a cell that is marked untouchable
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+}
 
 write_db $folder/stitch.odb

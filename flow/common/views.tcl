@@ -95,7 +95,7 @@ if {$level eq "ddc_top"} {
 # At 280 ps the tile of commit 991b896 spread its stages by 125.7 ps, set by
 # stage 13 (413.9 ps) against stage 02 (288.2 ps); at 300 ps a trial on the
 # same clone database spread them by 104.2 ps (trial record tile_trials_01).
-set setup_margin [dict get {ddc_tile 300 ddc_top 10} $level]
+set setup_margin [dict get {ddc_tile 312 ddc_top 10} $level]
 
 # The top's strips fill densest where the channel meets them, as the cells
 # that the placer leaves in the channel are settled at its mouth. Two sites
@@ -192,15 +192,27 @@ proc settle_strip_cells {} {
         lassign [$inst getLocation] x y
         set name [$inst getName]
         set home ""
-        foreach pattern {u_prediction_rows/* u_captured_queue/* u_lane_* u_output/* u_east_reset/*} {
+        foreach pattern {u_prediction_rows/* u_captured_queue/* u_lane_* u_output/* u_east_reset/*
+                         g_lane_reset* u_output_reset_sync/*} {
             if {[string match $pattern $name]} {
                 set home east
             }
         }
-        foreach pattern {u_db_input/* u_cap_input/* u_row_delay/* u_feeder/* u_kernel_fetch/* u_apb/* u_regs/* u_kernel_table/* u_west_reset/*} {
+        foreach pattern {u_db_input/* u_cap_input/* u_row_delay/* u_feeder/* u_kernel_fetch/* u_apb/* u_regs/*
+                         u_kernel_table/* u_west_reset/* u_reset_sync/* g_tile_reset*} {
             if {[string match $pattern $name]} {
                 set home west
             }
+        }
+
+        # A crossing's capture rank, which synthesis names after the output,
+        # stands in its destination strip, and the rest of it, the launch rank
+        # and its reset gate, in its source strip
+        set capture [expr {[string match */out* $name] || [string match */capture* $name]}]
+        if {[string match u_cross_east_* $name]} {
+            set home [expr {$capture ? "east" : "west"}]
+        } elseif {[string match u_cross_west_* $name]} {
+            set home [expr {$capture ? "west" : "east"}]
         }
 
         # A unit's cell that the placer left in the other strip goes home too
@@ -246,4 +258,143 @@ proc settle_strip_cells {} {
         incr moved
     }
     puts "Strip cells settled: $moved moved"
+    settle_edge_registers $west_x $east_x
+}
+
+# A net that leaves a strip, for a tile or for the other strip, starts at a
+# register and its strong buffer at the strip's edge that faces the tiles,
+# and ends at a register at the far strip's facing edge or at the tile pins,
+# so that no crossing is longer than the tile span. The registers, and the
+# buffers and inverters between a register and such a net, are found by
+# their nets and moved to that edge before each legalisation.
+proc is_register {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc edge_cells {west_x east_x} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] + [llength [$net getBTerms]] > 20 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set tile 0
+        set west 0
+        set east 0
+        set clock 0
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {[$iterm getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+            if {[[$inst getMaster] getName] eq "ddc_tile"} {
+                set tile 1
+                continue
+            }
+            set x [lindex [$inst getLocation] 0]
+            if {$x <= $west_x} {
+                set west 1
+            } elseif {$x >= $east_x} {
+                set east 1
+            }
+        }
+        if {$clock || !($tile || ($west && $east))} {
+            continue
+        }
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isCore]} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                if {[is_register $inst]} {
+                    lappend cells $inst
+                }
+                continue
+            }
+
+            # Back from the driver through buffers and inverters to a register
+            set chain [list $inst]
+            while {![is_register $inst] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set input ""
+                foreach pin [$inst getITerms] {
+                    if {[$pin isInputSignal]} {
+                        set input [$pin getNet]
+                    }
+                }
+                set next ""
+                if {$input ne "" && $input ne "NULL" && [llength [$input getITerms]] == 2} {
+                    foreach pin [$input getITerms] {
+                        if {[$pin isOutputSignal]} {
+                            set next [$pin getInst]
+                        }
+                    }
+                }
+                if {$next eq "" || ![[$next getMaster] isCore]} {
+                    break
+                }
+                set inst $next
+                lappend chain $inst
+            }
+            lappend cells {*}$chain
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# Edge cells stand within 25 um of their strip's edge. Placement pulls them
+# to the tile pins at the channel, and there 1,174 crossing nets overflowed
+# M6 over the first tile column and M2 and M4 at the strip's edge (2,768
+# overflow in a first global route), so each side's edge cells are spread
+# evenly over 150 um of height around the channel, in the order that
+# placement gave them. The nets then use the M6 tracks of both tile rows and
+# climb to the channel on M7. Left where placement put them, within 15 um of
+# the edge, they packed its first 5 um to 75 to 84% and M2 and M4
+# overflowed there, so they are also spread over five columns across the
+# 25 um, and placement then runs again around them (global_place.tcl).
+set ::edge_depth 25000
+set ::edge_span  150000
+
+proc settle_edge_registers {west_x east_x} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set centre [expr {([$core yMin] + [$core yMax]) / 2}]
+    set low [expr {$centre - $::edge_span / 2}]
+    set sides {west {} east {}}
+    foreach inst [edge_cells $west_x $east_x] {
+        if {[$inst isFixed]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x <= $west_x} {
+            dict lappend sides west [list $y $inst]
+        } elseif {$x >= $east_x} {
+            dict lappend sides east [list $y $inst]
+        }
+    }
+    set moved 0
+    foreach side {west east} {
+        set cells [lsort -integer -index 0 [dict get $sides $side]]
+        set count [llength $cells]
+        set rank 0
+        foreach item $cells {
+            set inst [lindex $item 1]
+            set y [expr {int($low + ($rank + 0.5) * $::edge_span / $count)}]
+            set depth [expr {int((($rank % 5) + 0.5) * $::edge_depth / 5)}]
+            if {$side eq "west"} {
+                set x [expr {$west_x - $depth - [[$inst getMaster] getWidth]}]
+            } else {
+                set x [expr {$east_x + $depth}]
+            }
+            $inst setLocation $x $y
+            set ::edge_placed($inst) 1
+            incr rank
+            incr moved
+        }
+    }
+    puts "Edge registers settled: $moved placed along the strips' edges"
 }

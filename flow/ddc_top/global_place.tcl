@@ -5,12 +5,31 @@
 source $::env(PROJECT)/flow/common/views.tcl
 source $::env(PROJECT)/flow/ddc_top/strips.tcl
 
-set density [dict get {ddc_tile 0.65 ddc_top 0.60} $level]
+# The top's east strip holds the lanes at about 47% on average, and at a
+# target of 0.60 its part beside the tiles filled to 76% and overflowed M2
+# and M4 in global routing, so the top is spread to 0.55
+set density [dict get {ddc_tile 0.65 ddc_top 0.55} $level]
 
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # The tile pins face the channel between the tile rows, which has no rows, and
 # the placer leaves some of the cells that they pull on in the channel
+settle_strip_cells
+
+# The edge cells that the settle spread along the strips' facing edges stay
+# put while placement spreads the rest of the strips around them
+set block [ord::get_db_block]
+set edge {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists ::edge_placed($inst)]} {
+        lappend edge $inst
+        $inst setPlacementStatus FIRM
+    }
+}
+global_placement -incremental -density $density -pad_left 1 -pad_right 1
+foreach inst $edge {
+    $inst setPlacementStatus PLACED
+}
 settle_strip_cells
 detailed_placement -max_displacement {2000 200}
 
@@ -60,31 +79,15 @@ if {$level eq "ddc_top"} {
     }
     puts "Unrepeated tile bus and strip-to-strip nets: $bus_nets"
 
-    # An unrepeated net can take no buffer, and repair leaves its driver as
-    # placement sized it, so every buffer, inverter or register that drives
-    # one is made strong enough for about 250 um of wire here. A logic gate
-    # that drives one gets a strong buffer beside it, which then drives the
-    # net: a first routed top had 450 to 740 ps of slew at the far end of
-    # the configuration nets from the west strip to the lanes.
+    # An unrepeated net can take no buffer, so every driver of one gets a
+    # BUFx16f beside it, which then drives the net: a flip-flop alone slews
+    # past 320 ps beyond about 110 um, and a routed top had 105 pins of such
+    # nets over the limit with registers and BUFx2 to BUFx12f as drivers
     set db [ord::get_db]
-    set strong {BUFx[0-9a-z]+ BUFx12f INVx[0-9a-z]+ INVx8 SDFHx[0-9] SDFHx4}
-    set resized 0
+    set strong_master [$db findMaster BUFx16f_ASAP7_75t_L]
     set buffered 0
     foreach inst [lsort -unique $bus_drivers] {
-        set name [[$inst getMaster] getName]
-        set matched 0
-        foreach {pattern replacement} $strong {
-            if {[regsub "^${pattern}_" $name "${replacement}_" strong_name]} {
-                set matched 1
-                set master [$db findMaster $strong_name]
-                if {$master ne "NULL" && $strong_name ne $name} {
-                    $inst swapMaster $master
-                    incr resized
-                }
-                break
-            }
-        }
-        if {$matched || ![[$inst getMaster] isCore]} {
+        if {![[$inst getMaster] isCore] || [regexp {^BUFx(16f|24)_} [[$inst getMaster] getName]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -92,8 +95,7 @@ if {$level eq "ddc_top"} {
             if {![$iterm isOutputSignal] || $net eq "NULL" || ![$net isDoNotTouch]} {
                 continue
             }
-            set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] \
-                bus_driver_$buffered]
+            set buffer [odb::dbInst_create $block $strong_master bus_driver_$buffered]
             $buffer setLocation {*}[$inst getLocation]
             $buffer setPlacementStatus PLACED
             set inner [odb::dbNet_create $block bus_driver_${buffered}_in]
@@ -106,7 +108,7 @@ if {$level eq "ddc_top"} {
             incr buffered
         }
     }
-    puts "Drivers of unrepeated nets made strong: $resized, gates given a strong buffer: $buffered"
+    puts "Drivers of unrepeated nets given a BUFx16f: $buffered"
     detailed_placement -max_displacement {2000 200}
 }
 

@@ -81,11 +81,11 @@ proc trunk_clock_nets {} {
     return $names
 }
 
-# The drivers of long nets. Placement makes each one strong
-# (global_place.tcl), but later hold buffers come to drive some of them.
-# Every buffer or inverter weaker than the strong sizes there, and every
-# logic gate, that drives a long net gets a BUFx12f beside it, which then
-# drives the net; a tile's output pin is left as the tile drives it. The
+# The drivers of long nets. Placement gives each crossing a BUFx16f
+# (global_place.tcl), but later hold buffers come to drive some of them, and
+# some long nets stay inside a strip. Every other driver of a long net, a
+# register included, gets a BUFx12f beside it, which then drives the net; a
+# tile's output pin is left as the tile drives it. The
 # resizer makes the buffers (insert_buffer), so that timing repair can run
 # after them: made in the database, they left the estimator's state
 # inconsistent (EST-0104 in the next repair, in a trial).
@@ -106,7 +106,7 @@ proc buffer_weak_long_drivers {} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {![[$inst getMaster] isCore] || [regexp {^(BUFx(12f|16f|24)|INVx(8|11|13)|SDFH)} $master]} {
+        if {![[$inst getMaster] isCore] || [regexp {^BUFx(12f|16f|24)_} $master]} {
             continue
         }
         lassign [$inst getLocation] x y
