@@ -7,7 +7,8 @@ Ulladulla-DDC Design Review
 
 The plan was reviewed before any design work by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets. The
-revised plan was then reviewed again, which found five further cases. Every
+revised plan was then reviewed again, which found five further cases, and the
+revised bus plan once more at the RTL freeze (B1 to B5). Every
 finding was fixed in the plan, and the fixes are part of the Ulladulla-DDC
 Specification and the Ulladulla-DDC Interface. A finding is high when it gives
 wrong results in normal operation or leaves a level unable to fit or route, and
@@ -229,3 +230,76 @@ check that ran and missed is marked as open. The findings are listed below.
        and of ``ddc_top`` (run ``top_route_09``: gatesim 22 of 22, shift
        hold open at a scan-in pin; run ``signoff_02``: gatesim 22 of 22,
        shift hold passes)
+   * - B1
+     - A crossing that starts at a flip-flop alone slews past 320 ps beyond
+       about 110 um of M6, and a 238 um crossing slews 340 to 720 ps. Scan
+       links between the strips are the same.
+     - high
+     - Every crossing starts at a register at the strip's facing edge,
+       followed by a BUFx16f (tile outputs: BUFx12f port buffers), and the
+       top's scan chains stay inside one strip.
+     - sign-off electrical check on the routed top at every corner (planned,
+       next top run)
+   * - B2
+     - A crossing on M4 in the channel (238 um, 4.8 kohm, 60 fF) has more RC
+       than the M6 net that slewed 538 ps.
+     - high
+     - Long nets (150 um and more) are routed on M6 and M7 in a session of
+       their own; M4 carries only shorter nets, and the edge registers stand
+       within a few um of the channel.
+     - per-layer lengths of the long nets in the routed record and the
+       electrical check (planned, next top run)
+   * - B3
+     - The 780 ps stage budget does not hold for a crossing stage, whose
+       wire takes 90 to 145 ps and whose clock paths part near the root.
+     - medium
+     - Crossings are register to register with no logic between, and have
+       their own budget (specification, section 8.2).
+     - setup of the crossing paths in the top's sign-off (planned)
+   * - B4
+     - Added register stages on the captured stream make the queue's ready
+       loop about six cycles long, and a database pause of a row while the
+       sensor keeps sending could overwrite unread pixels.
+     - high
+     - ``cap_ready`` comes from a credit count at the west input, and the
+       minimum compute reset covers the return path.
+     - ``ddc_top_tb +test=pause``: the database paused for 80 cycles with
+       the captured stream at full rate, ``cap_ready`` holding it at 128
+       pixels, and a compute reset in that state (commit ``0c7b9e4``)
+   * - B5
+     - A tile pitch that is not a whole number of a pin layer's track pitch
+       puts the pins of some tiles off track.
+     - medium
+     - The tile's signal pins are on M3 (0.036 um pitch), every tile origin
+       is on that grid, and the floorplan check tests each tile pin against
+       the top's track of its layer.
+     - ``tile_pin_tracks`` of the floorplan check, in CI on the top's
+       floorplan, and its bad input (a tile moved by 18 nm)
+   * - C1
+     - The tile's timing model gives its latest clock-to-output, so the top
+       read hold at the east tiles' ``pred_data`` 13.2 ps better than flat
+       timing did, and its hold repair left -10.8 ps flat (run
+       ``signoff_02``).
+     - high
+     - Each corner's abstract measures the ratio of the earliest arrival to
+       the model's arc at every output, and the top's constraints derate the
+       tile's arcs by the lowest ratio.
+     - ``make flat-timing`` on the next routed top (planned)
+   * - C2
+     - The lane's stage 3 to 4 path selected the context's threshold ahead of
+       the product, about 930 ps of logic, and missed setup at the top by
+       31.0 ps (run ``signoff_02``) and 6.5 ps (trial ``top_trials_05``).
+     - medium
+     - The threshold is selected and registered in stage 3, in every lane.
+     - the top bench (commit ``a12a861``); setup of the lanes in the next
+       top sign-off (planned)
+   * - C3
+     - The APB toggle pair had no reset, so from an all-unknown start the
+       first access left ``apb_pready`` unknown.
+     - medium
+     - Each domain's half of the handshake has a reset, and the
+       specification states what a reset of either domain alone does to an
+       access.
+     - four-state reset check with APB traffic from the all-unknown start
+       (``make reset-x``), ``ddc_top_tb +test=reset_compute`` and
+       ``+test=reset_apb`` (commits ``acc94ef`` and ``0c7b9e4``)

@@ -39,6 +39,8 @@ top_trials_04   ddc_top   global rt.   +42.0        0           +8.1      n/a   
 signoff_02      ddc_tile  sign-off     +276.1       0           +5.8      0        2,964.9
 signoff_02      ddc_top   sign-off     -31.0        -102        +1.9      4        5,316.1
 top_trials_05   ddc_top   sign-off     -6.5         -12.5       +1.5      0        5,319.0
+tile_route_04   ddc_tile  sign-off     +320.2       0           +4.2      0        2,976.7
+top_route_10    ddc_top   clock tree   -3.4         -3.4        +10.0     n/a      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -98,3 +100,10 @@ run on its routed database.
 
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``c507c6e``: 11 passed, 0 failed, beside other jobs.
+
+``tile_route_04`` is the tile at its frozen outline (build D of its
+record), with the figures of its sign-off run; the run failed on port skew
+and on open supply pins of its port buffers, since fixed.
+``top_route_10`` is the top at its frozen outline with the crossings; its
+figures are the flow's at the end of the tree, and its global routing did
+not converge (overflow 2,496 in a probe), so it has no routed figures.

@@ -6,7 +6,7 @@ Run tile_route_04: the tile at its frozen outline
 49.896 x 99.900 um), with BUFx12f port buffers kept through repair and a
 60 fF output load (commit ``510b062``), four builds of 8 and 3 threads.
 The figures are the flow's final report on extracted parasitics and the
-project's own checks; the sign-off run of the last build is given at the
+project's own checks; the sign-off runs of the last builds are given at the
 end.
 
 1. Builds
@@ -61,6 +61,34 @@ The floorplan check passes (59.7%), and the abstract's earliest-path ratios
 are 0.8955, 0.8720 and 0.8885 at FF, SS and TT. Build D was made in a
 separate clone from the committed files of this record and the working
 files that followed; its database serves the top's next global route.
+
+3. Sign-off
+===========
+
+``signoff run signoff/ddc_tile.toml -j 7`` on build D read::
+
+    FAIL  grid         6 of 7 items passed
+            fail pins: 36 supply pins are on no net of their kind (global_connect ties cells that were added late): output707/VDD, output707/VSS, ...
+    FAIL  clocks       9 of 10 items passed
+            fail port_skew/func/SS/clk: 0.057263 ns (at most 0.05), stage01_bank$_SDFFE_PN1P__clone10/CLK at 0.2729, mean 0.2157; 7 of 197 port registers over
+    SIGNOFF FAIL ddc_tile (not signed off): 24 passed; failed: grid, ir, clocks, record
+
+The port buffers were marked untouchable before ``global_connect``, which
+passes over such cells, so the 18 BUFx12f had open supply pins and the IR
+check failed with them. Marked after it (build E, the same placement and
+routing from the stitch stage on, 7 threads, the same final timing)::
+
+    PASS  ir           2 of 2 items passed
+    FAIL  clocks       9 of 10 items passed
+            fail port_skew/func/SS/clk: 0.057263 ns (at most 0.05), ...; 7 of 197 port registers over
+    FAIL  record       10 of 15 items passed
+    SIGNOFF FAIL ddc_tile (not signed off): 26 passed; failed: clocks, record
+
+The port-skew miss is open (``signoff/pending``, item ``tile_clocks``): the
+clones of ``stage01_bank`` capture the ``coef_bank`` input and stand over
+the tile's height near their loads, and the latest of them is clocked
+57.1 ps after the port registers' mean. The record check compares with
+``runs/signoff.csv``, which still holds the tile of run ``signoff_02``.
 
 .. image:: tile_route_04.png
    :width: 200px

@@ -1,0 +1,474 @@
+================================
+Ulladulla-DDC Integration Notes
+================================
+
+1 Design
+========
+
+Ulladulla-DDC is the die-to-database comparator of one sensor channel of the
+mask inspection image processor, hardened on ASAP7 at a 1.0 GHz compute clock.
+It is delivered as one hard block, ``ddc_top``, which holds eight instances of
+the hard tile ``ddc_tile``, the top logic in two strips and ten SRAMs. The
+chip sees ``ddc_top`` only. The tile's views are delivered as well, because
+the top's views are built on them.
+
+The function, ports and registers are given in the Ulladulla-DDC
+Specification and the Ulladulla-DDC Interface. This document gives what the
+chip needs to place, supply, clock, reset, test and time the block.
+
+The block is not signed off. Run ``signoff_02`` (``make signoff`` from a clean
+clone) gave ``SIGNOFF PASS`` for the tile and ``SIGNOFF FAIL`` for the top,
+whose open items are listed in section 13. Every measured figure below names
+the run that made it. Run ``signoff_02`` was built on the outlines in use
+before the RTL freeze (top 341.928 x 227.340 um, tile 54.216 x 106.380 um).
+No run has yet been made at the frozen outlines of section 2, so the figures
+of that run will change with the first build at the freeze.
+
+2 Outline
+=========
+
+The outlines are frozen (Ulladulla-DDC Specification, section 7.1). They are
+listed below with the placement grid of the tile inside the top.
+
+========  =======================  ==========  ========  ==============================================
+Level     Size (um)                Area (um2)  Aspect    Notes
+========  =======================  ==========  ========  ==============================================
+top       333.576 x 218.700        72,953      1.53:1    rows from y = 2.16 to 216.54 um
+tile      52.056 x 102.060         5,313       1.96:1    core 49.896 x 99.900 um, 1.08 um margin
+========  =======================  ==========  ========  ==============================================
+
+The regions of the top follow from its floorplan script
+(``flow/ddc_top/floorplan.tcl``) and are given below, with x and y measured
+from the top's lower left corner.
+
+===================  ==========================  ===================================================
+Region               x (um)                      Contents
+===================  ==========================  ===================================================
+West strip           0 to 45.360                 four row-delay SRAMs and the kernel table at the
+                                                 west edge, input stages, feeders, APB registers
+Tiles, south row     45.360 to 283.500           tiles 0 to 3 at y = 2.160, orientation R0
+Tiles, north row     45.360 to 283.500           tiles 4 to 7 at y = 114.210, orientation MX
+Channels             9.972 between tile columns  plain routing, no cells, 9.99 um between the rows
+East strip           283.500 to 333.576          five SRAMs at the east edge, lanes, output stage
+Keep-out             309.576 to 333.576          y from 194.700 to 218.700 (section 4)
+===================  ==========================  ===================================================
+
+The tile pitch is 62.028 um, a whole number of tracks of the tile's pin layer
+(M3, 0.036 um), so every tile's pins lie on the top's track grid.
+
+3 Pins and Layers
+=================
+
+3.1 Top Pins
+------------
+
+Every signal pin of the top lies on one of three edges, as listed below. The
+positions within each span are chosen by the pin placer and are read from
+the LEF of each build. The counts follow the top's pin script at the RTL freeze.
+The chains are numbered as in section 9.2.
+
+==================  =======  ======  ===============================================================
+Edge                Layer    Pins    Ports and span
+==================  =======  ======  ===============================================================
+west                M6       155     ``db_*``, ``clk``, ``rst_n`` and ``cap_*``, in the gaps between
+                                     the SRAMs
+east                M6       139     ``defect_*``, from y = 0 to 192.7 um, south of the keep-out
+north, west strip   M5       119     ``pclk``, ``presetn``, ``apb_*``, chains 0 to 7, 16 to 23, 32
+                                     and 35
+north, tiles        M5       2       ``test_mode`` and ``scan_enable``
+north, east strip   M5       36      chains 8 to 15, 24 to 31, 33 and 34, ending 2 um west of the
+                                     keep-out
+==================  =======  ======  ===============================================================
+
+Pins stand at least 0.128 um apart, and the west and east pins keep clear of
+the spans of the M6 supply straps that reach those edges. The south edge has
+no pins.
+
+3.2 Tile Pins
+-------------
+
+All 160 signal pins of the tile are on M3 at its north edge, which faces the
+channel between the tile rows, at least 0.144 um apart. Inside the top the
+north row is mirrored (MX), so its pins face south. The supply pins are the
+tile's M5 straps.
+
+3.3 Routing and Supply Layers
+-----------------------------
+
+The layers that each level uses are given below. The abstract LEF of each
+level obstructs every layer it uses over the outline, less a margin of up to
+2.16 um at some edges where the block has no shapes, so a parent routes over
+the block only on the layers above those.
+
+=======  =================  ================================================  ======================
+Level    Signal routing     Supply                                            LEF obstruction
+=======  =================  ================================================  ======================
+top      M1 to M7           M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh  M1 to M9
+tile     M1 to M5           M1 and M2 rails, M5 straps (the supply pins)      M1 to M5
+=======  =================  ================================================  ======================
+
+M8 and M9 carry no signals. The top's own buses between the strips and the
+tiles run on M6 and M7 over the tile rows and on M4 in the channel between
+them.
+
+4 Keep-Out
+==========
+
+The northeast corner of the top holds a 24 x 24 um keep-out for the chip's
+process and temperature monitor (Ulladulla-DDC Specification, section 7.2).
+The block places no cell, row or rail in it and no wire of its own on M1 to
+M4, which are left to the monitor and its connections from the north and
+east edges. The block's supply grid runs across it above M4, as shown below
+for the routed top of run ``signoff_02``.
+
+=======  ===================================================================
+Layer    Use by the block inside the keep-out
+=======  ===================================================================
+M1       none
+M2       none
+M3       none
+M4       none
+M5       VDD and VSS straps, vias to M6
+M6       VDD and VSS straps, vias to M7
+M7       VDD and VSS straps, vias to M8
+M8       VDD and VSS mesh, vias to M9
+M9       VDD and VSS mesh (supply pins)
+=======  ===================================================================
+
+No signal wire of the block entered the keep-out in that run. The flow
+obstructs only M1 to M4 there, so the top's router may in principle use M5 to
+M7 over it. The monitor must therefore not rely on M5 and above.
+
+5 Power
+=======
+
+5.1 Supply Pins and Bumps
+-------------------------
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins
+are the M9 straps of the top's mesh, 1.8 um wide, one pair every 10.8 um,
+running north to south over the whole die. The abstract LEF also marks the
+ends of the M1, M2, M6 and M8 supply wires at the die edge as pin shapes. The
+chip connects at the M9 straps only.
+
+The block is analysed with 16 um supply bumps on a 21.6 um grid centred on
+the die, with the rails alternating along every row and every column, so
+each rail has a bump in every row and column. A bump feeds every M9 strap of
+its rail that lies wholly under it. On the frozen outline this grid holds
+15 columns and 10 rows, 150 bumps. The feed points are written by
+``scripts/bump_sources.py`` into ``signoff/ddc_top.bumps.toml``, and
+``make check-bumps`` compares them with the floorplan. The file in use was
+written for the outline of run ``signoff_02`` (16 columns, 160 bumps) and is
+rewritten with the first build at the freeze.
+
+5.2 IR Drop
+-----------
+
+The specification's limit of 2.5% static drop on each rail is shared between
+the levels as shown below (Ulladulla-DDC Specification, section 7.4). Both
+levels are analysed with ideal supplies, the top at the bump feed points of
+section 5.1 and each tile at its own M5 supply pins, and the SRAMs are given
+2 mW each. The measured figures come from sign-off in run ``signoff_02``.
+
+=======  ========  =============  =============  ==================================
+Level    Share     VDD measured   VSS measured   Worst point
+=======  ========  =============  =============  ==================================
+tile     0.75%     0.144%         0.121%         clock buffer of stage 5
+top      1.75%     1.296%         1.271%         east SRAMs (prediction rows,
+                                                 captured queue)
+sum      2.50%     1.440%         1.392%
+=======  ========  =============  =============  ==================================
+
+The two shares take up the whole 2.5%, so no part of the block's limit is
+left to the chip. The drop in the chip's package, bumps and any grid above
+M9 is outside the block's analysis and must be held by the chip's own budget.
+The 1.06% that the block did not use in run ``signoff_02`` is a margin of
+that run, not a share that the chip can claim.
+
+Sign-off's power of the top on the workload run at TT is 127.9 mW, and that
+of one tile 5.94 mW (run ``signoff_02``). Both the top's power and its IR
+drop are estimates, because the SRAM power is the stated 2 mW per macro.
+
+6 Clocks
+========
+
+The block has two clocks, which are asynchronous to each other in both
+modes. Their periods are given below (Ulladulla-DDC Specification, section
+6.1).
+
+=========  ========  ===========  ===========  =========================================
+Clock      Pin edge  ``func``     ``shift``    Use
+=========  ========  ===========  ===========  =========================================
+``clk``    west      1.0 ns       10 ns        compute, streams, defect output, tiles
+``pclk``   north     5.0 ns       10 ns        APB3 slave and scan chain 35
+=========  ========  ===========  ===========  =========================================
+
+The only paths between the clocks are the APB request and acknowledge
+handshake, whose held bits are bounded to one compute period with hold
+removed. The clock insertion delays of the routed top, from the clock pin to
+the sinks, are given below (``make clock-report``, run ``signoff_02``). The
+Liberty views carry the same trees as clock tree path arcs.
+
+=======  =======================  ==========  ==========  ==========
+Clock    Sinks                    SS ps       TT ps       FF ps
+=======  =======================  ==========  ==========  ==========
+clk      registers, mean          446.7       344.8       287.7
+clk      registers, latest        490.8       381.3       319.9
+clk      port registers, mean     437.3       338.3       282.7
+clk      tile clock pins, mean    220.2       183.3       164.2
+pclk     registers, mean          135.1       96.3        75.3
+=======  =======================  ==========  ==========  ==========
+
+7 Ports
+=======
+
+7.1 Port Registers
+------------------
+
+Every input and output of the top is registered at the port, except the
+clocks, the resets, ``test_mode``, ``scan_enable`` and the scan ports
+(Ulladulla-DDC Interface, section 1.1). ``db_ready``, ``cap_ready`` and
+``defect_valid`` each pass one AND gate after their register, with a
+synchronised reset, so that no port accepts a transfer in reset. Run
+``signoff_02`` has 298 port registers in ``clk`` and 80 in ``pclk``. Their
+clock arrivals lie within 34.3 ps of their mean at SS in ``clk``
+(limit 50 ps) and within 2.1 ps in ``pclk``.
+
+7.2 Port Budgets
+----------------
+
+The external delays that the block meets are given below (Ulladulla-DDC
+Specification, section 8.3). Each is counted from the clock edge at the mean
+arrival of the port registers of section 6, not from the clock pin, so the
+chip's registers that face these ports must be clocked at that latency, as
+in a tree balanced with the block's. Every minimum external delay is 0,
+inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+======================================  =========  ======================  ======================
+Ports                                   Clock      Input delay (max)       Output delay (max)
+======================================  =========  ======================  ======================
+``db_valid``, ``db_data``,              ``clk``    450 ps                  400 ps (``db_ready``)
+``db_swath_start``, ``db_zone``
+``cap_valid``, ``cap_data``,            ``clk``    500 ps                  400 ps (``cap_ready``)
+``cap_swath_start``
+``defect_*``                            ``clk``    none                    400 ps
+``apb_*``                               ``pclk``   2.5 ns                  2.5 ns
+``scan_in``, ``scan_out`` 0 to 34       ``clk``    300 ps                  300 ps
+``scan_in``, ``scan_out`` 35            ``pclk``   300 ps                  300 ps
+``scan_enable`` (``shift`` only)        both       300 ps                  none
+``rst_n``, ``presetn`` (``shift``)      own clock  300 ps                  none
+======================================  =========  ======================  ======================
+
+In ``func`` the two resets are bounded to 1 ns into their synchronisers and
+carry no hold check, and ``test_mode`` and ``scan_enable`` are constant.
+
+8 Resets
+========
+
+Both resets are asynchronous, active low, and synchronised in their own
+clock by two flip-flops with synchronous assertion and release (Ulladulla-DDC
+Specification, section 6.2). Both clocks must run during a reset. The minimum
+lengths are given below.
+
+=================  ============================  ================================================
+Reset              Minimum low time              Effect
+=================  ============================  ================================================
+``rst_n`` alone    4 ``clk`` cycles              every ``clk`` register, SRAM contents kept
+``presetn`` alone  4 ``pclk`` cycles             APB side back to idle
+both together      4 ``pclk`` cycles (20 ns)     both domains, SRAM contents kept
+=================  ============================  ================================================
+
+``db_ready`` and ``cap_ready`` fall at most three ``clk`` edges after
+``rst_n`` falls. The outcomes at the ports, including a reset in the middle
+of a transfer, are given in the Ulladulla-DDC Interface, section 8.
+
+At power-up the block is brought up in the order below.
+
+1. Supplies settle with ``test_mode`` and ``scan_enable`` at 0.
+2. ``clk`` and ``pclk`` run while ``rst_n`` and ``presetn`` are held low
+   together for at least 4 ``pclk`` cycles.
+3. The resets are released, in either order. An APB access that reaches the
+   compute side while it is still in reset completes with ``apb_pslverr``.
+4. Software writes the kernel table, whose contents are undefined after
+   power-up and kept through every reset, then the settings and a commit,
+   and then sets ``run`` (Ulladulla-DDC Interface, section 5).
+
+9 Test
+======
+
+9.1 Modes
+---------
+
+The block has two timing modes, set by the pins below (Ulladulla-DDC
+Specification, section 6.3).
+
+==========  ===============  =================================================================
+Mode        ``test_mode``    ``scan_enable``
+==========  ===============  =================================================================
+``func``    0                0
+``shift``   1                1 to shift and 0 to capture, changed only while both clocks stop
+==========  ===============  =================================================================
+
+Every clock gate takes ``scan_enable``
+as its test enable, so all gates are open while the chains shift and follow
+their own enables in a capture cycle. With ``test_mode`` at 1 both reset
+synchronisers are bypassed, and ``rst_n`` and ``presetn`` drive their reset
+nets directly. This is the only use of ``test_mode``.
+
+9.2 Scan Chains
+---------------
+
+The block has 36 chains, each in one clock domain, with no chain ending on
+the first stage of a synchroniser (Ulladulla-DDC Specification, section 6.4).
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every link goes from a
+``QN`` output to the next ``SI``, so a chain inverts once per flip-flop. The
+lengths below, and whether a chain inverts as a whole, were traced from the
+routed netlists of run ``signoff_02`` by the scan flush simulation, which
+shifted a pattern through all 36 chains without error.
+
+====================  ========  =====================  ==========  ==============
+Chains                Clock     Contents               Length      Inverts
+====================  ========  =====================  ==========  ==============
+4t (t = 0 to 7)       ``clk``   tile t, chain 0        644         no
+4t+1                  ``clk``   tile t, chain 1        661         yes
+4t+2                  ``clk``   tile t, chain 2        644         no
+4t+3                  ``clk``   tile t, chain 3        641         yes
+32                    ``clk``   top, west to east      1,956       no
+33                    ``clk``   top, east strip        1,956       no
+34                    ``clk``   top, east strip        1,955       yes
+35                    ``pclk``  top, APB side          87          yes
+====================  ========  =====================  ==========  ==============
+
+The lengths and inversions change with every build, because chains are
+stitched after placement and each cloned register adds one flip-flop and one
+inversion to its chain (section 10). The chip's test program must be
+generated from the delivered netlist.
+
+10 Cloned Registers
+===================
+
+The drivers of large fanouts are cloned after placement (Ulladulla-DDC
+Specification, section 4.3). A clone of register R is named ``R_cloneN``,
+with N counting in chain order, and the inverter that serves its inverted
+loads ``R_cloneN_q_inverter``. In run ``signoff_02`` the tile's bank select
+(``stage01_bank``) was split into the original and 17 clones driving 30 or
+31 loads each, 548 in all, and the top cloned no register.
+``scripts/clone_report.tcl`` lists every clone from a routed database, with
+its original, its loads, their centroid and bounding box, and the level.
+
+11 Hand-Off Views
+=================
+
+11.1 Views
+----------
+
+``make views`` builds both levels to GDS and copies their views into
+``build/views/ddc_top`` and ``build/views/ddc_tile``. The views are listed
+below.
+
+============  ===============================  ==============================================================
+View          File                             Content
+============  ===============================  ==============================================================
+GDS           ``final.gds``                    routed layout with the cell layouts, and in the top the
+                                               tile's layout. The SRAM cells are empty, because the
+                                               platform has no layout for them.
+LEF           ``LEVEL.lef``                    abstract with pins, supply pins and obstructions (section 3)
+Liberty       ``LEVEL_slow.lib``               SS, 0.63 V, 100 C
+Liberty       ``LEVEL_typical.lib``            TT, 0.70 V, 25 C
+Liberty       ``LEVEL_fast.lib``               FF, 0.77 V, 0 C
+Netlist       ``final.v``                      routed netlist with scan chains and clones
+SPEF          ``final.spef``                   extracted parasitics, from the one set of extraction rules
+                                               that ASAP7 has for every corner
+SDC           ``LEVEL.sdc``                    constraints of both modes (section 11.2)
+============  ===============================  ==============================================================
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
+of its own, with only that corner's libraries loaded, because a session with
+several corners loaded gives every view the slow clock-to-output. The
+sessions read the routed SPEF and the SDC in ``abstract`` mode, which is
+``func`` without the input driving cell, since the model would otherwise
+count that driver into every arc. The Liberty views therefore model
+``func`` only. ``test_mode`` and ``scan_enable`` carry no arcs, and ``shift``
+is signed off inside the block.
+
+11.2 Constraints
+----------------
+
+One SDC file per level holds both modes. The mode is chosen by the
+environment variable ``SIGNOFF_MODE`` or ``SDC_MODE`` (``func`` or
+``shift``) before the file is read, and ``func`` is the default. The file
+sources ``/opt/signoff/sdc.tcl`` of the sign-off installation, which counts
+the port budgets from a register near the mean clock arrival
+(``-reference_pin``), so it reads only where that file is installed and on
+the block's own routed database.
+
+11.3 Liberty Against Flat Timing
+--------------------------------
+
+The table below compares a few port paths timed through the top's Liberty
+view with the same paths timed flat on the netlist and SPEF, at each corner.
+It is filled by the release run and is not yet measured.
+
+=============================================  ===============  ========  ============  ============  =============
+Path                                           Check            Corner    Liberty ps    Flat ps       Difference ps
+=============================================  ===============  ========  ============  ============  =============
+``db_data[0]`` to its input register           setup            SS        not measured  not measured  not measured
+``db_data[0]`` to its input register           setup            TT        not measured  not measured  not measured
+``db_data[0]`` to its input register           setup            FF        not measured  not measured  not measured
+``db_data[0]`` to its input register           hold             SS        not measured  not measured  not measured
+``db_data[0]`` to its input register           hold             TT        not measured  not measured  not measured
+``db_data[0]`` to its input register           hold             FF        not measured  not measured  not measured
+``defect_data[0]`` from its output register    clock to output  SS        not measured  not measured  not measured
+``defect_data[0]`` from its output register    clock to output  TT        not measured  not measured  not measured
+``defect_data[0]`` from its output register    clock to output  FF        not measured  not measured  not measured
+``apb_prdata[0]`` from its output register     clock to output  SS        not measured  not measured  not measured
+``apb_prdata[0]`` from its output register     clock to output  TT        not measured  not measured  not measured
+``apb_prdata[0]`` from its output register     clock to output  FF        not measured  not measured  not measured
+=============================================  ===============  ========  ============  ============  =============
+
+One comparison at the tile's boundary exists. In run ``signoff_02`` the hold
+of the east tiles' ``pred_data`` outputs (``u_tile_3``, ``u_tile_7``) into
+``u_prediction_rows/first_data`` read +2.4 ps at SS through the tile's
+Liberty view and -10.8 ps flat, 13.2 ps apart (``make flat-timing``).
+
+12 Estimates
+============
+
+Both SRAM macros have a typical Liberty view only, so every corner reads the
+TT view with a 10% derate in place of the 5% of the cells (Ulladulla-DDC
+Specification, section 5.1). The figures below rest on that view and are
+estimates.
+
+- Every timing figure of the top, at every corner, on a path that starts or
+  ends at an SRAM, including the SRAM read data (218 ps after the clock at TT)
+  and the 50 ps hold at the SRAM inputs.
+- The top's power and static IR drop (section 5.2), which use the stated
+  2 mW for each SRAM.
+
+No tile figure rests on an SRAM model. The top's Liberty views hold no arc
+through an SRAM, because every port of the top is registered.
+
+13 Open Items
+=============
+
+The open items that affect integration are listed below with their best
+figure. The full list is kept in ``signoff/pending``.
+
+=================  ===================================================================  ====================
+Item               Figure                                                               Run
+=================  ===================================================================  ====================
+``top_setup``      setup -31.0 ps at SS on 6 endpoints in lane 5, and -6.5 ps on 3      ``signoff_02``,
+                   with the wider repair margin                                         ``top_trials_05``
+``top_slew``       106 pins over the 320 ps slew limit at SS, worst 596.5 ps, all on    ``signoff_02``
+                   nets of 203 um or more between the strips and the tiles
+``top_route_drc``  two shorts (M2, M4) in the east strip, none with the wider margin    ``signoff_02``,
+                                                                                        ``top_trials_05``
+``flat_timing``    hold -10.8 ps at SS flat on the east tiles' ``pred_data``            ``signoff_02``
+``top_route``      the top's ECO stage is off, because its reroute does not converge    ``top_route_09``
+``reset_x_apb``    from an all-unknown start the first APB access makes                 ``checks_01``
+                   ``apb_pready`` unknown, as the handshake toggles have no reset
+Outline            no build at the frozen outlines of section 2                         none
+LEF keep-out       the top's LEF obstructs M1 to M4 over the keep-out too, so the       ``signoff_02``
+                   monitor site does not show as free
+SDC                the SDC needs the sign-off installation's ``sdc.tcl``                none
+=================  ===================================================================  ====================

@@ -17,56 +17,52 @@ top logic beside them, with its LVT, RVT and SLVT cells in three colours.
 
 ## Status
 
-The design is **not signed off**. `make signoff` from a clean clone (run
-`signoff_02`, started at commit `406be4d` and resumed at `6c2da46` and
-`b91a761`) built both levels to GDS and views and ran `signoff` on each in
-both modes. The tile passes: `SIGNOFF PASS ddc_tile: 26 passed`, and its
-own stage-balance check passes (104.2 ps against 120 ps). The top fails:
-`SIGNOFF FAIL ddc_top: 23 passed; failed: routing, drc, lvs, slack,
-electrical, record`. Its misses are setup at SS (-31.0 ps on 6 endpoints of
-one lane), slew on 106 pins of long nets between the strips and the tiles,
-and two shorts that detailed routing left in one spot of the east strip;
-hold, port skew, clock slew, IR drop, bench, coverage, mutants, gatesim,
-equivalence and crossings pass there. With the 80 ps setup margin at global
-routing of commit `89212da`, a trial from that run's tree
-(`top_trials_05`) routed without a violation, and the top's full sign-off
-run on it reads `SIGNOFF FAIL ddc_top: 26 passed; failed: slack,
-electrical, record`: setup -6.5 ps on 3 endpoints, and the same 105 slew
-pins; routing, LVS and DRC pass there. The project's own open items, each
-with its figure, are in `signoff/pending`. The figures below come from the
-runs named in the table.
+The design is **not signed off**. The RTL is frozen at commit `783fb32`,
+and the outlines at 52.056 x 102.060 um (tile) and 333.576 x 218.700 um
+(top), as constants of the floorplan scripts. Three RTL changes followed
+the freeze, each with its reason in its commit: register-to-register
+crossings between the strips (`a81a430`, for the slew misses), the lane's
+threshold select in stage 3 (`a12a861`, for the top's setup miss) and a
+reset for each half of the APB handshake (`acc94ef`, for the four-state
+check).
 
-The table below gives each target of the specification against its measured
-figure.
+The last complete `make signoff` from a clean clone, run `signoff_02`, was
+built before the freeze: `SIGNOFF PASS ddc_tile`, and `SIGNOFF FAIL
+ddc_top` on setup, slew and two routing shorts. At the frozen outlines the
+tile routes at 59.7% with a stage spread of 20.0 ps (record
+`tile_route_04`), and its sign-off run reads `SIGNOFF FAIL ddc_tile: 26
+passed; failed: clocks, record`: port skew is 57.3 ps against 50 ps on 7
+of 197 port registers, clones of `stage01_bank`, and the record file still
+holds the old tile. The top has been placed
+and built to its tree at the frozen outline with the crossings, but its
+global routing still overflows beside the east strip's edge (record
+`top_route_10`), so it has not been routed. Every open item, with its
+figure, is in `signoff/pending`.
+
+The table below gives each target of the specification against its
+measured figure, with the run that gave it. Runs `signoff_02` and
+`top_trials_05` were made before the freeze, at the old outlines
+(tile 54.216 x 106.380 um, top 341.928 x 227.340 um).
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +276.1 ps; top -31.0 ps (6 endpoints), -6.5 ps (3) with commit `89212da` | `signoff_02`, `top_trials_05` |
-| Hold at FF | 8 ps uncertainty | tile +5.8 ps; top +1.9 ps | `signoff_02` |
-| Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_02` (sign-off bench) |
+| Compute clock, setup at SS | 1.0 GHz | tile +320.2 ps; top -6.5 ps (3 endpoints, old outline), not yet routed at the frozen outline | `tile_route_04` (flow report); `top_trials_05` |
+| Hold at FF | 8 ps uncertainty | tile +4.2 ps; top +1.5 ps (old outline) | `tile_route_04` (sign-off); `top_trials_05` |
+| Throughput | >= 7.3 pixels per cycle | 7.31 | top bench at commit `0c7b9e4` |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
-| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels, with surviving mutants listed in `signoff/pending` | `signoff_02` |
-| Tile cells | about 23,000 | 17,755 synthesized, 20,043 routed | `signoff_02` |
-| Top cells | about 18,000 | 30,332 synthesized, 35,428 routed | `signoff_02` |
-| SLVT share | <= 28% | tile 8.7%, top 0.8%, routed | `signoff_02` |
-| Tile utilization | 60% | 55.3% of the free core area, routed (`make check-floorplan`) | `signoff_02` |
-| Channels | <= 10 um | 9.99 um, no cells between the tiles | `signoff_02` (`make check-floorplan`) |
-| Stage balance | within 120 ps, routed tile | 104.2 ps | `signoff_02` |
-| Static IR drop | 0.75% tile, 1.75% top | tile passes sign-off; top 1.30% VDD, 1.27% VSS | `signoff_02` |
-| Clock slew | 60 ps at TT | tile passes sign-off; top 55.6 ps | `signoff_02` |
-| Port skew | 50 ps | top 34.3 ps at SS | `signoff_02` |
-| Slew | 320 ps | tile passes; top 596.5 ps, 106 pins over at SS | `signoff_02` |
-| DRC, LVS | no error | tile passes; top: two shorts (M2, M4) and M4.AUX.3 twice; pass with commit `89212da` (the deck ran on 161 of the top's 805 windows) | `signoff_02`, `top_trials_05` |
-
-## Outlines proposed for the freeze
-
-| Level | In use | Proposed | Derivation |
-|-------|--------|----------|------------|
-| `ddc_tile` | 54.648 x 107.460 um | 52.056 x 102.060 um (2:1) | routed cell area 2,982.5 um2 without fill and taps (`tile_route_02`; 2,964.9 um2 in `signoff_02`) at 60% is 4,971 um2 of core, 49.896 x 99.900 um on the site and row grid, plus the 1.08 um margin |
-| `ddc_top` | 344.304 x 229.500 um | 333.576 x 218.700 um (1.53:1) | four tiles, three 9.972 um channels and strips of 45.36 and 50.04 um across; two tile rows, a 9.99 um channel and 2.16 um edge margins up |
-
-The derivation is in `doc/spec.rst`, section 7.1. The strips keep their
-minimum of 95 um together, so the top cannot come closer to 1.5:1.
+| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels; tile without survivors, top with four, listed in `signoff/pending` | sign-off function checks at commit `0c7b9e4` |
+| Tile cells | 18,000 planned, 27,000 allowed | 17,755 synthesized, 20,015 routed | `tile_route_04` |
+| Top cells | 30,000 planned, 45,000 allowed | 31,327 synthesized | commit `a12a861` |
+| SLVT share | <= 28% | tile 13.3%; top 0.8% (old outline) | `tile_route_04`; `signoff_02` |
+| Tile utilization | 60% | 59.7% of the core without fill and taps (`make check-floorplan`) | `tile_route_04` |
+| Die area | tile <= 5,313 um2, top <= 72,954 um2 | 5,312.8 um2; 72,953.1 um2 (floorplan) | `tile_route_04`; `top_route_10` |
+| Channels | <= 10 um | 9.99 um, every tile pin on the top's tracks | `top_route_10` (floorplan check) |
+| Stage balance | within 120 ps, routed tile | 20.0 ps | `tile_route_04` |
+| Static IR drop | 0.75% tile, 1.75% top | tile passes sign-off; top 1.30% VDD, 1.27% VSS (old outline) | `tile_route_04`; `signoff_02` |
+| Clock slew | 60 ps at TT | tile passes sign-off; top 55.6 ps (old outline) | `tile_route_04`; `signoff_02` |
+| Port skew | 50 ps | tile 57.3 ps at SS (fails); top 34.3 ps (old outline) | `tile_route_04`; `signoff_02` |
+| Slew | 320 ps | tile passes; top 596.5 ps, 106 pins over at SS (old outline, before the crossings) | `tile_route_04`; `signoff_02` |
+| DRC, LVS | no error | tile passes; top passes in `top_trials_05` (the deck on 161 of 805 windows), two shorts in `signoff_02` | `tile_route_04`; `top_trials_05` |
 
 ## Tools
 
@@ -76,23 +72,22 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD,
 Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout and
 Python 3.11.
 
-The locked cells figures (46,000 for the tile, 36,000 for the top) are twice
-the specification's planned sizes, and `signoff` reads them as the planned
-size with a 1.5 times allowance. This is listed in `signoff/pending`.
-
 ## Use
 
 | Command | Does |
 |---------|------|
 | `make ci` | the test command (`.ci/run` calls it): function checks of both levels, the tile through global placement, early sign-off of both levels, floorplan and Vt checks |
 | `make signoff` | both levels from the checkout to GDS, `signoff` on each, then the own checks; takes over five hours at 10 threads, most of it the top's detailed routing |
-| `make route`, `make views` | both levels to GDS; `TOP_ECO=1` adds one ECO pass on the top's routed database, off by default since its reroute has not converged; the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) under `build/views` |
+| `make route`, `make views` | both levels to GDS; `TOP_ECO=1` adds the ECO stage on the top's routed database, off by default since the router crashes in it after a resize (`signoff/pending`, item `top_route`); the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) under `build/views` |
+| `make top-global-route` | the top to global routing alone, to judge a run before detailed routing |
 | `make check-floorplan`, `make check-vt`, `make check-bumps`, `make stage-slack`, `make clock-report`, `make scan-flush`, `make reset-x`, `make flat-timing` | the own checks |
+| `make stage-slack`, `make cloned-registers` | the hand-off's per-stage slack report and list of cloned registers, from the routed tile |
 | `make vectors` | rewrites the generated vectors in `tests/cases` from the model |
 
 The hand-off's per-stage slack report is `build/ddc_tile/reports/stage_slack.txt`
-and its list of cloned registers `build/ddc_tile/reports/cloned_registers.txt`.
-The specification is `doc/spec.rst` (with the outlines proposed for the RTL
-freeze in section 7.1), the ports and registers are in `doc/interface.rst`,
-and the review findings with their tests are in `doc/design_review.rst`. Run
+and its list of cloned registers `build/ddc_tile/reports/cloned_registers_routed.txt`.
+The specification is `doc/spec.rst` (the frozen outlines in section 7.1),
+the ports and registers are in `doc/interface.rst`, the integration notes in
+`doc/integration.rst`, and the review findings with their tests are in
+`doc/design_review.rst`. Run
 records are in `runs/`.
