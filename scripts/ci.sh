@@ -40,6 +40,9 @@ function_group() {
 
 # ----------------------------------------------------------------------------
 # Flow: tile through global placement, top synthesis and floorplan, early sign-off
+
+# The top's constraints read the tile views' hold ratios, which the tile's
+# abstract writes, so the top's early sign-off follows its floorplan
 # ----------------------------------------------------------------------------
 
 TILE_PLACED=build/ddc_tile/stitch.odb
@@ -52,8 +55,8 @@ flow_group() {
     step tile_vt_share       openroad -python -exit scripts/check_vt_share.py $TILE_PLACED 28
     step tile_early          taskset -c 0-7 signoff run signoff/ddc_tile.toml --early $TILE_PLACED --out $out/tile_early
     step top_synth           make top-synth CPUS=0-7 NUM_CORES=8
-    step top_early           taskset -c 0-7 signoff run signoff/ddc_top.toml --early build/ddc_top/synth.v --out $out/top_early
     step top_floorplan       make top-floorplan TILE_VIEW=detail_place CPUS=0-7 NUM_CORES=8
+    step top_early           taskset -c 0-7 signoff run signoff/ddc_top.toml --early build/ddc_top/synth.v --out $out/top_early
     step top_floorplan_check openroad -python -exit scripts/check_floorplan.py ddc_top $TOP_PLANNED --floorplan
     step top_floorplan_bad   bash scripts/check_floorplan_bad.sh ddc_top $TOP_PLANNED $out/bad_top_floorplan --floorplan
 }
