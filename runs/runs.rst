@@ -40,7 +40,7 @@ signoff_02      ddc_tile  sign-off     +276.1       0           +5.8      0     
 signoff_02      ddc_top   sign-off     -31.0        -102        +1.9      4        5,316.1
 top_trials_05   ddc_top   sign-off     -6.5         -12.5       +1.5      0        5,319.0
 tile_route_04   ddc_tile  sign-off     +320.2       0           +4.2      0        2,976.7
-top_route_10    ddc_top   clock tree   -3.4         -3.4        +10.0     n/a      n/a
+top_route_10    ddc_top   clock tree   +26.0        0           +10.0     n/a      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and

@@ -7,7 +7,7 @@ registers of commit ``a81a430``, the lane change of ``a12a861``, the APB
 change of ``acc94ef``, and the flow's edge placement of the crossing cells
 (``flow/common/views.tcl``, ``flow/ddc_top/global_place.tcl``), built to
 global routing (``make top-global-route``, 8 threads) on the tile of record
-``tile_route_04``. Seven attempts were made; none reached detailed routing.
+``tile_route_04``. Eight attempts were made; none reached detailed routing.
 
 1. Attempts
 ===========
@@ -27,7 +27,11 @@ No.    Change                                        Tree setup      Result
 5      edge cells within 25 um of the edge           -17.0 ps        global route overflow 3,343
 6      edge cells in five columns over the 25 um;    -55.5 ps        still in overflow iterations, stopped
        placement runs again around them (FIRM)
-7      placement density 0.55 instead of 0.60        -3.4 ps         see section 3
+7      placement density 0.55 instead of 0.60        -3.4 ps         overflow 2,496, stopped in the stage's
+                                                                     26th extra iteration
+8      edge cells at their placed height, within     +26.0 ps        overflow 2,686
+       25 um of the edge; a BUFx16f only on nets
+       of 100 um of pin span or more
 =====  ============================================  ==============  ==========================================
 
 The overflow figures are those of a probe of the same database (two
@@ -65,10 +69,29 @@ strip holds 4,058 to 4,430 um2 of cells, 43 to 47% of its free area,
 against 44% in run ``signoff_02``; 1,050 BUFx16f, one at each crossing
 driver, stand mostly in the west strip.
 
-3. Last attempt
-===============
+3. Demand against run signoff_02
+================================
 
-See the run table for the last attempt's figures.
+The same probe on the tree database of run ``signoff_02`` (old outline,
+old RTL) reads 230 overflow on 733,856 units of demand and 493,114 um of
+wire. Attempt 8 reads 2,686 on 1,024,732 units and 682,433 um::
+
+    Layer   Demand    Overflow          Layer   Demand    Overflow
+    M2      191039    657               M2      157949    10
+    M4      192800    1143              M4      132140    5
+    M6      229246    860               M6      139663    214
+    (attempt 8)                         (signoff_02)
+
+Pin-span wire (half perimeter) by driver on the placed databases shows
+where the wire went: the crossing buffers (143,573 um on 912 nets) carry
+the nets that the strips' own registers drove before, but the lanes' own
+nets grew from about 89,000 um to about 132,000 um (``u_lane_0`` 21,159 um
+against 9,782 um), and repair's long-wire buffers from 6,975 um to 47,381
+um. The lanes are spread further apart than in ``signoff_02``; attempts 6
+to 8 place the top twice, the second time incrementally around the held
+edge cells, and attempts 7 and 8 at a density of 0.55. Neither has been
+tried alone yet: the next attempt goes back to one timing-driven placement
+at 0.60 with the edge cells settled after it, which judges both.
 
 .. image:: top_route_10.png
    :width: 400px

@@ -346,55 +346,27 @@ proc edge_cells {west_x east_x} {
     return [lsort -unique $cells]
 }
 
-# Edge cells stand within 25 um of their strip's edge. Placement pulls them
-# to the tile pins at the channel, and there 1,174 crossing nets overflowed
-# M6 over the first tile column and M2 and M4 at the strip's edge (2,768
-# overflow in a first global route), so each side's edge cells are spread
-# evenly over 150 um of height around the channel, in the order that
-# placement gave them. The nets then use the M6 tracks of both tile rows and
-# climb to the channel on M7. Left where placement put them, within 15 um of
-# the edge, they packed its first 5 um to 75 to 84% and M2 and M4
-# overflowed there, so they are also spread over five columns across the
-# 25 um, and placement then runs again around them (global_place.tcl).
+# Edge cells stand within 25 um of their strip's edge, at the height that
+# placement gave them. Spread evenly over 150 um of height instead, they
+# stood far from their own logic, and global routing's demand rose by 43%
+# over that of run signoff_02 and overflowed (record top_route_10).
 set ::edge_depth 25000
-set ::edge_span  150000
 
 proc settle_edge_registers {west_x east_x} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set centre [expr {([$core yMin] + [$core yMax]) / 2}]
-    set low [expr {$centre - $::edge_span / 2}]
-    set sides {west {} east {}}
+    set moved 0
     foreach inst [edge_cells $west_x $east_x] {
         if {[$inst isFixed]} {
             continue
         }
+        set ::edge_placed($inst) 1
         lassign [$inst getLocation] x y
-        if {$x <= $west_x} {
-            dict lappend sides west [list $y $inst]
-        } elseif {$x >= $east_x} {
-            dict lappend sides east [list $y $inst]
-        }
-    }
-    set moved 0
-    foreach side {west east} {
-        set cells [lsort -integer -index 0 [dict get $sides $side]]
-        set count [llength $cells]
-        set rank 0
-        foreach item $cells {
-            set inst [lindex $item 1]
-            set y [expr {int($low + ($rank + 0.5) * $::edge_span / $count)}]
-            set depth [expr {int((($rank % 5) + 0.5) * $::edge_depth / 5)}]
-            if {$side eq "west"} {
-                set x [expr {$west_x - $depth - [[$inst getMaster] getWidth]}]
-            } else {
-                set x [expr {$east_x + $depth}]
-            }
-            $inst setLocation $x $y
-            set ::edge_placed($inst) 1
-            incr rank
+        if {$x <= $west_x && $x < $west_x - $::edge_depth} {
+            $inst setLocation [expr {$west_x - $::edge_depth / 2}] $y
+            incr moved
+        } elseif {$x >= $east_x && $x > $east_x + $::edge_depth} {
+            $inst setLocation [expr {$east_x + $::edge_depth / 2}] $y
             incr moved
         }
     }
-    puts "Edge registers settled: $moved placed along the strips' edges"
+    puts "Edge registers settled: $moved moved to the strips' edges"
 }

@@ -86,6 +86,7 @@ if {$level eq "ddc_top"} {
     set db [ord::get_db]
     set strong_master [$db findMaster BUFx16f_ASAP7_75t_L]
     set buffered 0
+    set dbu [$block getDbUnitsPerMicron]
     foreach inst [lsort -unique $bus_drivers] {
         if {![[$inst getMaster] isCore] || [regexp {^BUFx(16f|24)_} [[$inst getMaster] getName]]} {
             continue
@@ -93,6 +94,12 @@ if {$level eq "ddc_top"} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {![$iterm isOutputSignal] || $net eq "NULL" || ![$net isDoNotTouch]} {
+                continue
+            }
+
+            # A register alone drives about 110 um within the slew limit
+            set box [$net getTermBBox]
+            if {[$box dx] + [$box dy] < 100 * $dbu} {
                 continue
             }
             set buffer [odb::dbInst_create $block $strong_master bus_driver_$buffered]

@@ -46,7 +46,7 @@ measured figure, with the run that gave it. Runs `signoff_02` and
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +320.2 ps; top -6.5 ps (3 endpoints, old outline), not yet routed at the frozen outline | `tile_route_04` (flow report); `top_trials_05` |
+| Compute clock, setup at SS | 1.0 GHz | tile +320.2 ps; top -6.5 ps (3 endpoints, old outline), +26.0 ps after the tree at the frozen outline, not yet routed | `tile_route_04`; `top_trials_05`, `top_route_10` |
 | Hold at FF | 8 ps uncertainty | tile +4.2 ps; top +1.5 ps (old outline) | `tile_route_04` (sign-off); `top_trials_05` |
 | Throughput | >= 7.3 pixels per cycle | 7.31 | top bench at commit `0c7b9e4` |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
