@@ -7,7 +7,7 @@ registers of commit ``a81a430``, the lane change of ``a12a861``, the APB
 change of ``acc94ef``, and the flow's edge placement of the crossing cells
 (``flow/common/views.tcl``, ``flow/ddc_top/global_place.tcl``), built to
 global routing (``make top-global-route``, 8 threads) on the tile of record
-``tile_route_04``. Eight attempts were made; none reached detailed routing.
+``tile_route_04``. Nine attempts were made; none reached detailed routing.
 
 1. Attempts
 ===========
@@ -32,6 +32,8 @@ No.    Change                                        Tree setup      Result
 8      edge cells at their placed height, within     +26.0 ps        overflow 2,686
        25 um of the edge; a BUFx16f only on nets
        of 100 um of pin span or more
+9      as 8, one timing-driven placement at 0.60     -33.3 ps        overflow 3,620; not kept
+       (14 threads)
 =====  ============================================  ==============  ==========================================
 
 The overflow figures are those of a probe of the same database (two
@@ -87,11 +89,17 @@ where the wire went: the crossing buffers (143,573 um on 912 nets) carry
 the nets that the strips' own registers drove before, but the lanes' own
 nets grew from about 89,000 um to about 132,000 um (``u_lane_0`` 21,159 um
 against 9,782 um), and repair's long-wire buffers from 6,975 um to 47,381
-um. The lanes are spread further apart than in ``signoff_02``; attempts 6
-to 8 place the top twice, the second time incrementally around the held
-edge cells, and attempts 7 and 8 at a density of 0.55. Neither has been
-tried alone yet: the next attempt goes back to one timing-driven placement
-at 0.60 with the edge cells settled after it, which judges both.
+um. Attempt 9 went back to one timing-driven placement at 0.60 with the edge
+cells settled after it, which judged the second placement and the lower
+density together: 714,859 um of wire and 3,620 overflow, the lanes' nets as
+long (``u_lane_0`` 20,167 um). Neither is the cause, and both stay (attempt
+8's scripts are the committed ones). Each lane covers about the same part
+of the strip as in ``signoff_02`` (10% to 90% of its cells within 25 to 30
+um in x and 25 to 45 um in y), but holds about 14% more cells after
+placement (``u_lane_0``: 3,046 against 2,675), so the lanes' growth
+between the two runs is the next thing to trace: their repair buffers and
+the long-wire buffers of repair, against the RTL change of commit
+``a12a861``.
 
 .. image:: top_route_10.png
    :width: 400px
