@@ -105,5 +105,11 @@ run on its routed database.
 record), with the figures of its sign-off run; the run failed on port skew
 and on open supply pins of its port buffers, since fixed.
 ``top_route_10`` is the top at its frozen outline with the crossings; its
-figures are the flow's at the end of the tree, and its global routing did
-not converge (overflow 2,496 in a probe), so it has no routed figures.
+figures are those of its attempt 8 at the end of the tree, and its global
+routing did not converge (overflow 2,686 in a probe), so it has no routed
+figures.
+
+``make ci`` ran from a fresh clone with an empty ``HOME`` through
+``.ci/run`` at commit ``b0b2d09``: 14 passed, 0 failed, in about 11
+minutes, and again at commit ``6635386``: 14 passed, 0 failed, in about 6
+minutes on an otherwise idle machine.
