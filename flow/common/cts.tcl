@@ -20,13 +20,52 @@ clock_tree_synthesis \
 
 # The tree of a clock gate with few, scattered registers has leaf nets that
 # run the height of the tile: the 17 clones of stage01_bank stand near their
-# loads, and two of them read 65 ps of clock slew at TT against 60. Each
-# register more than 30 um from the driver of such a net gets a clock buffer
-# of its own beside it, fed from the net above that driver, so that it keeps
-# its place in the tree.
+# loads, and two of them read 65 ps of clock slew at TT against 60. The
+# registers more than 30 um from the driver of such a net are taken off it.
+#
+# Those clones are port registers (rst_n reaches them), which sign-off holds
+# within 50 ps of the mean clock arrival at every corner. With a BUFx4 of its
+# own beside each, fed from the net above the leaf driver, 7 of 197 read up
+# to 57.3 ps at SS (record tile_route_04), since the leaf level drove the
+# long wires. Far registers within 25 um of each other now share a BUFx12f
+# at their centre, and those buffers hang on one BUFx12f trunk beside the
+# tree's buffer two levels above the leaf, fed from that buffer's input, so
+# the long wires skip one level of the tree. On the clone database of that
+# record, on placement parasitics, the worst of them moved from +45.9 ps
+# (one BUFx4 each) and +35.9 ps (shared buffers on the old feed) to 9 to 20
+# ps before the mean; the worst port register then read +20.3 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc is_clock_buffer {inst} {
+    return [expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc new_clock_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $::buffer_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
 set alone 0
+set groups_made 0
+array set trunks {}
 foreach net [$block getNets] {
     if {![string match clknet* [$net getName]] || [[$net getTermBBox] dy] + [[$net getTermBBox] dx] < 50 * $dbu} {
         continue
@@ -48,29 +87,71 @@ foreach net [$block getNets] {
         continue
     }
     lassign [$driver getLocation] driver_x driver_y
-    set feed $net
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-        set feed [[$driver findITerm A] getNet]
-    }
+    set far {}
     foreach iterm $registers {
-        set register [$iterm getInst]
-        lassign [$register getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= 30 * $dbu} {
-            continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 30 * $dbu} {
+            lappend far [list $iterm $x $y]
         }
-        set name clkbuf_alone_[incr alone]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block ${name}_net]
-        $output setSigType CLOCK
-        $iterm disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $output
-        $iterm connect $output
+    }
+    if {[llength $far] == 0} {
+        continue
+    }
+
+    # The feed: the net above the leaf driver, or a trunk beside the buffer
+    # two levels above it where the tree has one
+    set feed $net
+    if {[is_clock_buffer $driver]} {
+        set feed [[$driver findITerm A] getNet]
+        set upper [net_driver $feed]
+        if {[is_clock_buffer $upper]} {
+            set top [net_driver [[$upper findITerm A] getNet]]
+            if {[is_clock_buffer $top]} {
+                set key [$top getName]
+                if {![info exists trunks($key)]} {
+                    set trunks($key) [new_clock_buffer clkbuf_trunk_[array size trunks] \
+                        {*}[$top getLocation] [[$top findITerm A] getNet]]
+                }
+                set feed $trunks($key)
+            }
+        }
+    }
+
+    # Groups of far registers, each within 25 um of its first member
+    set groups {}
+    foreach entry [lsort -integer -index 2 $far] {
+        lassign $entry iterm x y
+        set joined 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i 0] first first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= 25 * $dbu} {
+                lset groups $i [concat [lindex $groups $i] [list $entry]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $entry]
+        }
+    }
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        set output [new_clock_buffer clkbuf_alone_[incr groups_made] \
+            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $feed]
+        foreach entry $group {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $output
+            incr alone
+        }
     }
 }
-puts "Clock: $alone registers far out on a long leaf net take a buffer of their own"
+puts "Clock: $alone registers far out on a long leaf net, in $groups_made groups with a buffer each, [array size trunks] trunks"
 detailed_placement
 
 # ------------------------------------------------------------------------------
