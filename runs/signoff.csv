@@ -1,17 +1,17 @@
 name,figure,value
 ddc_tile,bench_cycles,1919
-ddc_tile,cell_area_um2,2949.15
-ddc_tile,core_area_um2,5425.28
-ddc_tile,die_area_um2,5767.5
+ddc_tile,cell_area_um2,2966.68
+ddc_tile,core_area_um2,4984.61
+ddc_tile,die_area_um2,5312.84
 ddc_tile,excepted_endpoints,0
 ddc_tile,exceptions,1
-ddc_tile,hold_slack_ns,0.002808
+ddc_tile,hold_slack_ns,0.003789
 ddc_tile,period_ns,1
-ddc_tile,power_mw,5.86522
-ddc_tile,setup_slack_ns,0.263359
+ddc_tile,power_mw,5.97725
+ddc_tile,setup_slack_ns,0.31551
 ddc_tile,synth_cells,17755
 ddc_tile,timed_endpoints,13056
-ddc_tile,wire_length_um,75384
+ddc_tile,wire_length_um,72995.2
 ddc_top,bench_cycles,20644
 ddc_top,bench_pixels_per_cycle,7.31
 ddc_top,cell_area_um2,5318.97
