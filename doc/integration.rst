@@ -44,12 +44,12 @@ from the top's lower left corner.
 ===================  ==========================  ===================================================
 Region               x (um)                      Contents
 ===================  ==========================  ===================================================
-West strip           0 to 45.360                 four row-delay SRAMs and the kernel table at the
+West strip           0 to 38.016                 four row-delay SRAMs and the kernel table at the
                                                  west edge, input stages, feeders, APB registers
-Tiles, south row     45.360 to 283.500           tiles 0 to 3 at y = 2.160, orientation R0
-Tiles, north row     45.360 to 283.500           tiles 4 to 7 at y = 114.210, orientation MX
+Tiles, south row     38.016 to 276.156           tiles 0 to 3 at y = 2.160, orientation R0
+Tiles, north row     38.016 to 276.156           tiles 4 to 7 at y = 114.210, orientation MX
 Channels             9.972 between tile columns  plain routing, no cells, 9.99 um between the rows
-East strip           283.500 to 333.576          five SRAMs at the east edge, lanes, output stage
+East strip           276.156 to 333.576          five SRAMs at the east edge, lanes, output stage
 Keep-out             309.576 to 333.576          y from 194.700 to 218.700 (section 4)
 ===================  ==========================  ===================================================
 

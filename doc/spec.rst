@@ -587,8 +587,13 @@ given its 2.16 um edge margins, which makes it 218.70 um high. Its width is
 four tiles, three channels of 9.972 um (a whole number of the 0.036 um macro
 placement grid) and strips of 45.36 um and 50.04 um, 333.54 um, or 333.576 um
 on the M3 track grid, which is 1.53:1. The strips keep their minimum of 95 um
-together, so the top cannot come closer to 1.5:1. The east strip takes the
-remaining 50.076 um. The frozen outlines are given below.
+together, so the top cannot come closer to 1.5:1. Inside the frozen outline
+the strips share those 95.436 um as their contents need it: the east strip's
+synthesized cells filled 60% of its free rows at the first split of 45.36
+and 50.076 um, against 20% in the west strip, and its placement spilled into
+the west strip (record ``top_route_11``). The west strip is therefore
+38.016 um wide (88 steps of 0.432 um, so that the tiles keep the site, M3
+and M5 grids) and the east strip 57.420 um, which fill 29% and 48%. The frozen outlines are given below.
 
 ======  ==========================  ===========  ========  ===============================
 Level   Die                         Die area     Aspect    Utilization
@@ -605,12 +610,12 @@ The regions of the top are listed below.
 ===========  =================================  =====================================================================
 Region       Place                              Contents
 ===========  =================================  =====================================================================
-West strip   about 45 um wide                   input stages, four row-delay SRAMs, kernel table, feeders, reset
+West strip   about 38 um wide                   input stages, four row-delay SRAMs, kernel table, feeders, reset
                                                 synchronisers, register file under the APB pins
 Tiles        middle                             four tiles in a south row (R0) and four in a north row (MX), pins
                                                 facing the channel between the rows
 Channels     between every pair of tiles        plain routing channels of at most 10 um, with no cells
-East strip   about 50 um wide                   three prediction-row SRAMs, two captured-queue SRAMs, lanes, output
+East strip   about 57 um wide                   three prediction-row SRAMs, two captured-queue SRAMs, lanes, output
                                                 registers
 Keep-out     northeast corner, 24 x 24 um       monitor site, no cells, no routing on M1 to M4 and no rails
 ===========  =================================  =====================================================================

@@ -206,9 +206,15 @@ proc settle_strip_cells {} {
         }
 
         # A crossing's capture rank, which synthesis names after the output,
-        # stands in its destination strip, and the rest of it, the launch rank
-        # and its reset gate, in its source strip
-        set capture [expr {[string match */out* $name] || [string match */capture* $name]}]
+        # stands in its destination strip with the cells that it drives (the
+        # inverter after a register's QN), and the rest of it, the launch
+        # rank and its reset gate, in its source strip. Homed by name alone,
+        # the output inverter of each capture register went to the source
+        # strip, so that its data crossed the tiles twice: 1.2 ns of wire on
+        # u_cross_east_queue_write and -469 ps of setup after global routing
+        # (attempt 12 of record top_route_11).
+        set capture [expr {[string match */out* $name] || [string match */capture* $name] ||
+                           [driven_by_capture $inst]}]
         if {[string match u_cross_east_* $name]} {
             set home [expr {$capture ? "east" : "west"}]
         } elseif {[string match u_cross_west_* $name]} {
@@ -259,6 +265,40 @@ proc settle_strip_cells {} {
     }
     puts "Strip cells settled: $moved moved"
     settle_edge_registers $west_x $east_x
+}
+
+# Whether a cell's input comes from a crossing's capture register, directly
+# or through buffers
+proc driven_by_capture {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![[$driver getMaster] isCore]} {
+                break
+            }
+            set driver_name [$driver getName]
+            if {[string match u_cross_* $driver_name] && [is_register $driver]} {
+                if {[string match */out* $driver_name] || [string match */capture* $driver_name]} {
+                    return 1
+                }
+                break
+            }
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return 0
 }
 
 # A net that leaves a strip, for a tile or for the other strip, starts at a

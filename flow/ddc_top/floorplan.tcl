@@ -50,7 +50,15 @@ set tile_span_x  [expr {4 * $tile_width + 3 * $column_gap}]
 set die_width    333.576
 set die_height   218.700
 set core_height  [expr {$die_height - 2 * $edge_margin}]
-set west_width   45.360
+# The strips share the rest as their contents need it. At 45.360 um for the
+# west strip, the east strip's synthesized cells filled 60% of its free rows
+# and the west strip's 20%, so the timing-driven placement at 0.55 put 4,691
+# east cells in the west strip, and the settle then stacked them at the east
+# strip's facing edge, at 70 to 84% of the area, where global routing
+# overflowed (attempt 11 of record top_route_11). At 38.016 um (88 steps of
+# 0.432 um, so that the tiles keep the site, M3 and M5 grids) the east strip
+# holds its cells at 48% and the west strip at 29%.
+set west_width   38.016
 set east_width   [expr {$die_width - $west_width - $tile_span_x}]
 if {$core_height < 2 * $tile_height + $channel || $east_width < 45.0} {
     error [format "Top: tiles of %.3f x %.3f um do not fit the frozen outline" $tile_width $tile_height]

@@ -5,12 +5,26 @@
 source $::env(PROJECT)/flow/common/views.tcl
 source $::env(PROJECT)/flow/ddc_top/strips.tcl
 
-# The top's east strip holds the lanes at about 47% on average, and at a
-# target of 0.60 its part beside the tiles filled to 76% and overflowed M2
-# and M4 in global routing, so the top is spread to 0.55
-set density [dict get {ddc_tile 0.65 ddc_top 0.55} $level]
+# The target density must exceed what the denser strip needs, or the placer
+# moves that strip's cells out across the tiles into the other strip, and
+# the settle stacks them at the strip's facing edge. The east strip's
+# synthesized cells fill 48% of its free rows, about 57% with the placer's
+# padding of one site on each side, so the top is placed at 0.62. At 0.55
+# with the older strip widths, 4,691 east cells went west (attempt 11 of
+# record top_route_11).
+set density [dict get {ddc_tile 0.65 ddc_top 0.62} $level]
 
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+# The placer's timing-driven rounds run a virtual repair_design at overflows
+# of 0.63 and 0.19, while the lanes are still spread, and by default keep its
+# buffers. In attempt 9 of record top_route_10 those rounds kept 2,357
+# buffers, 959 of them on the lanes' own adder and multiplier nets (354 in
+# u_lane_0, against 162 in all lanes of run signoff_02), most of the lanes'
+# growth of 14% in cells. The rounds now only weight the nets, and
+# repair_design below buffers the legalised placement: without the kept
+# buffers, setup after placement went from +2.9 to +189.8 ps (attempt 10 of
+# record top_route_11).
+global_placement -timing_driven -keep_resize_below_overflow 0 \
+    -density $density -pad_left 1 -pad_right 1
 
 # The tile pins face the channel between the tile rows, which has no rows, and
 # the placer leaves some of the cells that they pull on in the channel

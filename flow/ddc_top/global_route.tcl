@@ -19,10 +19,20 @@ set top_layer [dict get {ddc_tile M5 ddc_top M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # M2 and M3 carry most pin access, so they are derated more than the upper
-# layers
+# layers. At the top, M6 and M7 hold no pins: over the tiles they carry only
+# the crossings and the top's straps, which global routing already sees as
+# blockages, so they are derated by 5% only. At 20% the crossings overflowed
+# M6 over the tiles by one track in 1,738 places (attempt 10 of record
+# top_route_11; a probe of the same database at 5% read 258 on M6 and 418 on
+# M4 against 710 and 1,379).
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$top_layer 0.20
+if {$level eq "ddc_top"} {
+    set_global_routing_layer_adjustment M4-M5 0.20
+    set_global_routing_layer_adjustment M6-M7 0.05
+} else {
+    set_global_routing_layer_adjustment M4-$top_layer 0.20
+}
 
 # ------------------------------------------------------------------------------
 # Route

@@ -114,8 +114,15 @@ proc home_repeater_trees {} {
                 set output [$iterm getNet]
             }
         }
+        # The strong buffer at the start of a crossing (an untouchable net)
+        # stays beside its launch register. Moved to the capture register's
+        # strip, it left the launch register to drive the 240 um crossing
+        # alone, and the next stage's repair_design put two long-wire
+        # BUFx16f ahead of it: 225 such chains ended in the east strip's
+        # first 10 um beside the tiles in attempt 10 of record top_route_11,
+        # where that strip overflowed on M2 and M4.
         if {$output eq "" || $output eq "NULL" || [$output getSigType] ne "SIGNAL" ||
-            [llength [$output getBTerms]] > 0} {
+            [llength [$output getBTerms]] > 0 || [$output isDoNotTouch]} {
             continue
         }
         set sides {}
