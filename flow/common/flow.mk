@@ -141,9 +141,17 @@ views: tile-gds tile-abstract top-abstract
 	    mkdir -p $(VIEWS)/$$level && \
 	    cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/$$level.lef \
 	       $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_typical.lib \
-	       $(BUILD)/$$level/$${level}_fast.lib $(BUILD)/$$level/final.v \
-	       $(BUILD)/$$level/final.spef $(PROJECT)/flow/$$level/$$level.sdc $(VIEWS)/$$level/ || exit 1; \
+	       $(BUILD)/$$level/$${level}_fast.lib $(BUILD)/$$level/final.v $(VIEWS)/$$level/ || exit 1; \
+	    for corner in SS TT FF; do \
+	        cp $(BUILD)/$$level/final.spef $(VIEWS)/$$level/$${level}_$$corner.spef || exit 1; \
+	    done; \
+	    for mode in func shift; do \
+	        LEVEL=$$level PREVIOUS=final SDC_MODE=$$mode VIEW_SDC=$(VIEWS)/$$level/$${level}_$$mode.sdc \
+	            $(OPENROAD) $(PROJECT)/flow/common/mode_sdc.tcl > $(VIEWS)/$$level/$${level}_$$mode.sdc.log 2>&1 || exit 1; \
+	    done; \
 	done
+	@printf '%s\n' "The kit has one set of extraction rules, so each level's SS, TT and FF" \
+	    "SPEF are the same extraction of its final database under three names." > $(VIEWS)/README
 	@echo "Views in $(VIEWS)"
 
 # Continuous integration stops at global placement of the tile, and fails on
