@@ -1,5 +1,5 @@
 # ==============================================================================
-# long_nets.tcl  --  the top's long nets routed on M6 and above
+# long_nets.tcl  --  the top's long nets routed on M5 to M7 (M6 over the tiles)
 # ==============================================================================
 #
 # The nets between the strips, and between a strip and a far tile, run without
@@ -12,7 +12,7 @@
 # incremental route is offered by the router, so:
 #
 #   lift_long_nets        in the stage's session: writes the database, routes
-#                         the long nets alone on M6 and M7 in a session of its
+#                         the long nets alone on M5 to M7 in a session of its
 #                         own (this file run as a script), and puts the guides
 #                         of that session on the long nets in place of their
 #                         own. Detailed routing then follows them.
@@ -170,7 +170,7 @@ proc lift_long_nets {folder {nets {}}} {
         incr replaced
     }
     file delete -force $db_file
-    puts "Long nets: $replaced routed on M6 and above, [llength [trunk_clock_nets]] of them the trunk's clock nets"
+    puts "Long nets: $replaced routed on M5 to M7, [llength [trunk_clock_nets]] of them the trunk's clock nets"
 }
 
 # ------------------------------------------------------------------------------
@@ -187,8 +187,15 @@ if {[info exists ::env(LONG_NETS_DB)] && ![info exists ::long_nets_child]} {
 
     # The long nets alone, on the layers above the tiles, the trunk's clock
     # nets too; each keeps its via stack down to its pins
-    set_routing_layers -signal M6-M7 -clock M6-M7
-    set_global_routing_layer_adjustment M6-M7 0.20
+    # M6 and M7 are derated as in the top's own global routing (5%), and M5
+    # (20%) serves the vertical steps to the pins inside the strips, since
+    # M5 is blocked over the tiles. With M6 and M7 alone, the 512 long nets
+    # of attempt 13 of record top_route_11 ended their 50 iterations with 46
+    # overflow (49 at 5%), at gcells where the straps leave no room for a
+    # pin's via stack, and stopped the stage; with M5 they routed with none.
+    set_routing_layers -signal M5-M7 -clock M5-M7
+    set_global_routing_layer_adjustment M5 0.20
+    set_global_routing_layer_adjustment M6-M7 0.05
     # Each listed net is handed to the router as a database net, since a name
     # with escaped brackets does not match in get_nets, and its old guides go
     # first, so that a net that the router leaves out has none and stops the
