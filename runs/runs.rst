@@ -41,6 +41,8 @@ signoff_02      ddc_top   sign-off     -31.0        -102        +1.9      4     
 top_trials_05   ddc_top   sign-off     -6.5         -12.5       +1.5      0        5,319.0
 tile_route_04   ddc_tile  sign-off     +320.2       0           +4.2      0        2,976.7
 top_route_10    ddc_top   clock tree   +26.0        0           +10.0     n/a      n/a
+tile_route_05   ddc_tile  sign-off     +315.5       0           +3.8      0        2,966.7
+top_route_11    ddc_top   global rt.   +53.7        0           +13.6     n/a      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -113,3 +115,14 @@ figures.
 ``.ci/run`` at commit ``b0b2d09``: 14 passed, 0 failed, in about 11
 minutes, and again at commit ``6635386``: 14 passed, 0 failed, in about 6
 minutes on an otherwise idle machine.
+
+``tile_route_05`` is the tile with its far clock registers regrouped,
+with the figures of its sign-off run (``SIGNOFF PASS ddc_tile``, with the
+record file written from it). ``top_route_11`` traces why the top at its
+frozen outline did not route; its figures are those of the global-routing
+stage of the clean run that followed, on global-route parasitics, before
+its detailed routing.
+
+``make ci`` ran from a fresh clone with an empty ``HOME`` through
+``.ci/run`` at commit ``f0bcbf1``: 14 passed, 0 failed, in 427 s, beside
+other jobs.
