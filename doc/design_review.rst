@@ -303,3 +303,29 @@ check that ran and missed is marked as open. The findings are listed below.
      - four-state reset check with APB traffic from the all-unknown start
        (``make reset-x``), ``ddc_top_tb +test=reset_compute`` and
        ``+test=reset_apb`` (commits ``acc94ef`` and ``0c7b9e4``)
+   * - C4
+     - At the frozen outline the east strip's cells needed 60% of its free
+       rows and the west strip's 20%, so placement spread east cells into
+       the west strip, the settle stacked them at the east strip's facing
+       edge at up to 84% of the area, and global routing overflowed there
+       (record ``top_route_11``).
+     - high
+     - The strips share the width that the tiles leave as their contents
+       need it (west 38.016 um, east 57.420 um; specification, section
+       7.1), the placement density is above the denser strip's need, and a
+       crossing's output inverter stands with its capture register.
+     - global routing of the top with no overflow (record
+       ``top_route_11``, attempt 13, and run ``signoff_03``); detailed
+       routing in run ``signoff_03`` was stopped with markers left beside
+       the channel's east mouth, so routing and DRC are open
+       (``signoff/pending``, item ``top_route_drc``)
+   * - C5
+     - Far clones of the tile's bank select, port registers on the tile's
+       register tree, had a small clock buffer each on long wires from the
+       leaf level, and stood 57.3 ps after the mean clock arrival against
+       50 ps (record ``tile_route_04``).
+     - medium
+     - Far registers share buffers fed from a trunk two levels above the
+       leaf (``flow/common/cts.tcl``).
+     - sign-off clocks check of the tile, 38.3 ps at SS (record
+       ``tile_route_05``)

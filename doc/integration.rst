@@ -21,8 +21,11 @@ clone) gave ``SIGNOFF PASS`` for the tile and ``SIGNOFF FAIL`` for the top,
 whose open items are listed in section 13. Every measured figure below names
 the run that made it. Run ``signoff_02`` was built on the outlines in use
 before the RTL freeze (top 341.928 x 227.340 um, tile 54.216 x 106.380 um).
-No run has yet been made at the frozen outlines of section 2, so the figures
-of that run will change with the first build at the freeze.
+At the frozen outlines of section 2 the tile signs off (record
+``tile_route_05``: ``SIGNOFF PASS ddc_tile``), and the top routes globally
+with no overflow (record ``top_route_11``) but has not yet been routed to
+the end (run ``signoff_03``), so the top's figures below that come from run
+``signoff_02`` will change with the first routed top at the freeze.
 
 2 Outline
 =========
@@ -457,17 +460,18 @@ figure. The full list is kept in ``signoff/pending``.
 =================  ===================================================================  ====================
 Item               Figure                                                               Run
 =================  ===================================================================  ====================
-``top_setup``      setup -31.0 ps at SS on 6 endpoints in lane 5, and -6.5 ps on 3      ``signoff_02``,
-                   with the wider repair margin                                         ``top_trials_05``
-``top_slew``       106 pins over the 320 ps slew limit at SS, worst 596.5 ps, all on    ``signoff_02``
-                   nets of 203 um or more between the strips and the tiles
-``top_route_drc``  two shorts (M2, M4) in the east strip, none with the wider margin    ``signoff_02``,
-                                                                                        ``top_trials_05``
-``flat_timing``    hold -10.8 ps at SS flat on the east tiles' ``pred_data``            ``signoff_02``
-``top_route``      the top's ECO stage is off, because its reroute does not converge    ``top_route_09``
-``reset_x_apb``    from an all-unknown start the first APB access makes                 ``checks_01``
-                   ``apb_pready`` unknown, as the handshake toggles have no reset
-Outline            no build at the frozen outlines of section 2                         none
+``top_route_drc``  detailed routing of the top at the frozen outline stopped with       ``signoff_03``
+                   markers in one spot of the east strip at the channel's mouth
+                   (105 after 17 iterations); two shorts in the east strip at the       ``signoff_02``
+                   old outline
+``top_setup``      +53.7 ps on global-route parasitics at the frozen outline; -31.0    ``signoff_03``,
+                   ps at SS on 6 endpoints in lane 5 at the old outline                 ``signoff_02``
+``top_slew``       106 pins over the 320 ps slew limit at SS, worst 596.5 ps, on        ``signoff_02``
+                   nets of 203 um or more, before the register-to-register crossings
+``flat_timing``    hold -10.8 ps at SS flat on the east tiles' ``pred_data``, before    ``signoff_02``
+                   the view's early derate; not yet run at the frozen outline
+``top_route``      the top's ECO stage is off, because the router crashes in it         commit ``bc0e582``
+                   after a resize
 LEF keep-out       the top's LEF obstructs M1 to M4 over the keep-out too, so the       ``signoff_02``
                    monitor site does not show as free
 SDC                the SDC needs the sign-off installation's ``sdc.tcl``                none
