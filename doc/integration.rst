@@ -462,7 +462,7 @@ Item               Figure                                                       
 =================  ===================================================================  ====================
 ``top_route_drc``  detailed routing of the top at the frozen outline stopped with       ``signoff_03``
                    markers in one spot of the east strip at the channel's mouth
-                   (105 after 17 iterations); two shorts in the east strip at the       ``signoff_02``
+                   (296 after 21 iterations); two shorts in the east strip at the       ``signoff_02``
                    old outline
 ``top_setup``      +53.7 ps on global-route parasitics at the frozen outline; -31.0    ``signoff_03``,
                    ps at SS on 6 endpoints in lane 5 at the old outline                 ``signoff_02``

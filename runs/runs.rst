@@ -43,6 +43,7 @@ tile_route_04   ddc_tile  sign-off     +320.2       0           +4.2      0     
 top_route_10    ddc_top   clock tree   +26.0        0           +10.0     n/a      n/a
 tile_route_05   ddc_tile  sign-off     +315.5       0           +3.8      0        2,966.7
 top_route_11    ddc_top   global rt.   +53.7        0           +13.6     n/a      n/a
+signoff_03      ddc_top   det. route   n/a          n/a         n/a       296      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -121,8 +122,11 @@ with the figures of its sign-off run (``SIGNOFF PASS ddc_tile``, with the
 record file written from it). ``top_route_11`` traces why the top at its
 frozen outline did not route; its figures are those of the global-routing
 stage of the clean run that followed, on global-route parasitics, before
-its detailed routing.
+its detailed routing. ``signoff_03`` is that clean run, stopped in the
+top's detailed routing with 296 markers at the east mouth of the channel
+between the tile rows; it has no sign-off figures.
 
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``f0bcbf1``: 14 passed, 0 failed, in 427 s, beside
-other jobs.
+other jobs. It passed again at commit ``676c9f1``: 14 passed, 0
+failed, in 407 s on an otherwise idle machine.

@@ -10,7 +10,7 @@ the clone was pulled to ``8ee7595``, which fixed that session, and
 ``make signoff`` was run again. Stages are keyed by the content of their
 inputs, so every stage before the top's global routing kept its database
 and the run resumed there. It was stopped again in the top's detailed
-routing, so that the work could land before the session's end; no
+routing after 21 iterations, with 296 markers left, all in one spot; no
 sign-off run or own check of this run has been made.
 
 1. Tile
@@ -50,9 +50,10 @@ global routing         no overflow after 12 extra iterations; 471,350 um of
 3. Top, detailed routing
 ========================
 
-Markers by iteration::
+Markers by iteration (0 to 20), about five minutes an iteration from the
+tenth on::
 
-    12439 2581 2191 916 470 314 278 264 247 229 201 159 132 120 117 105 105 1192
+    12439 2581 2191 916 470 314 278 264 247 229 201 159 132 120 117 105 105 1192 480 318 296
 
 The router's report after its tenth iteration held 201 markers, 200 of
 them in one spot of the east strip beside the tiles, where the channel
@@ -66,8 +67,10 @@ The nets there are ``u_prediction_rows`` (251 mentions) and lane nets
 (137). The cells in that part of the strip stand at 61 to 63% of the area
 in 10 x 4 um windows against about 52% above and below it (global-route
 database), after the settle has brought there the cells that placement
-had left in the channel. In run ``signoff_02`` the two shorts that were
-left stood in the same strip beside the supply via stacks. No fix has
+had left in the channel. The report after the twentieth iteration held 296 markers, all of them
+in the same spot (x 280 to 300 um, y 90 to 120 um). In run ``signoff_02``
+the two shorts that were left stood in the same strip beside the supply
+via stacks. No fix has
 been made for it yet (``signoff/pending``, item ``top_route_drc``).
 
 .. image:: signoff_03.png

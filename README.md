@@ -67,7 +67,7 @@ measured figure, with the run that gave it. Runs `signoff_02` and
 | Clock slew | 60 ps at TT | tile 31.0 ps; top 55.6 ps (old outline) | `tile_route_05`; `signoff_02` |
 | Port skew | 50 ps | tile 38.3 ps at SS; top 34.3 ps (old outline) | `tile_route_05`; `signoff_02` |
 | Slew | 320 ps | tile passes; top 596.5 ps, 106 pins over at SS (old outline, before the crossings) | `tile_route_05`; `signoff_02` |
-| DRC, LVS | no error | tile passes; top: detailed routing stopped with markers at the frozen outline, two shorts in `signoff_02`, clean in `top_trials_05` | `tile_route_05`; `signoff_03`; `top_trials_05` |
+| DRC, LVS | no error | tile passes; top: detailed routing stopped with 296 markers after 21 iterations at the frozen outline, all at the channel's east mouth; two shorts in `signoff_02`, clean in `top_trials_05` | `tile_route_05`; `signoff_03`; `top_trials_05` |
 
 ## Tools
 
