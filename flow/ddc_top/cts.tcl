@@ -116,7 +116,11 @@ if {$level eq "ddc_top"} {
         set inst [$iterm getInst]
         set x [lindex [$inst getLocation] 0]
         if {[[$inst getMaster] getName] eq "ddc_tile"} {
-            dict lappend sinks [expr {$x < $die_middle ? "tiles_west" : "tiles_east"}] $iterm
+            # By the tile's centre: by its origin, the tiles of the third
+            # column joined the west half, whose driver then fed six clock
+            # pins up to 162 um away (run signoff_05)
+            set centre [expr {$x + [[$inst getMaster] getWidth] / 2}]
+            dict lappend sinks [expr {$centre < $die_middle ? "tiles_west" : "tiles_east"}] $iterm
         } elseif {$x < $west_x} {
             dict lappend sinks west $iterm
         } else {
@@ -225,8 +229,10 @@ clock_tree_synthesis \
 # The east branch is fed over the tiles by one net of about 260 um with no row
 # to repeat it in. At minimum width, global routing estimated 256 ps on it at
 # SS and extraction read 7,184 ohm (221 ps at FF), against 95 ps from
-# placement, so the strips parted by the corners. Five times the width cuts
-# its resistance by five (32 ps at global route).
+# placement, so the strips parted by the corners. The wide rule keeps its
+# neighbours away; sign-off's extraction reads the wire at its layer's
+# minimum-width resistance whatever its width (3,452 ohm for 248 um of M6 in
+# run signoff_05, 11.9 ohm/um), so the balance below counts it at that rate.
 if {$level eq "ddc_top"} {
     set east_feed [[[$block findInst clk_branch_east_buf] findITerm A] getNet]
     create_ndr -name clk_trunk_wide \
@@ -414,10 +420,14 @@ proc mean_arrival {pins} {
     return [expr {$total / $count}]
 }
 
-# Placement estimates give every clock net the M5 rate and ignore the wide
-# rule, so the east feed's delay is measured once more at the rate of its
-# rule on M6, where the long nets' routing session takes it (long_nets.tcl),
-# and the difference is added to every group behind the east branch
+# Placement estimates give every clock net the M5 rate, so the east feed's
+# delay is measured once more at the rate of M6, where the long nets' routing
+# session takes it (long_nets.tcl), and the difference is added to every
+# group behind the east branch. The rate is M6's at minimum width, as
+# sign-off's extraction reads it: counted at the wide rule's width (a fifth of
+# that), the feed was put at 77 ps at SS in run signoff_05, sign-off read
+# 120 ps, and the east strip's registers were clocked 66 ps after the west
+# strip's at FF, which the crossings' hold misses came from.
 proc east_feed_delay {} {
     global east_feed
     set driver ""
@@ -432,13 +442,13 @@ proc east_feed_delay {} {
 }
 
 proc east_correction {} {
-    set_wire_rc -clock -resistance [expr {1.18619e-02 * 0.032 / 0.16}] -capacitance 1.76146e-01
+    set_wire_rc -clock -resistance 1.18619e-02 -capacitance 1.76146e-01
     estimate_parasitics -placement
     set wide [east_feed_delay]
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set narrow [east_feed_delay]
-    puts [format "Clock: east feed %.1f ps at the M5 rate, %.1f ps at its rule's" $narrow $wide]
+    puts [format "Clock: east feed %.1f ps at the M5 rate, %.1f ps at the M6 rate" $narrow $wide]
     return [expr {$wide - $narrow}]
 }
 

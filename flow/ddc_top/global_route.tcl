@@ -115,6 +115,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # every long net closed to it, so that its buffers go ahead of the strong
 # ones, in the strip, and no weak buffer comes to drive a long net again.
 buffer_weak_long_drivers
+split_far_loads
 settle_and_legalise
 if {[sta::worst_slack_cmd min] < 0.0} {
     set closed {}
@@ -153,6 +154,11 @@ proc capture_hold_buffers {margin} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]} {
             continue
         }
+        # Registers in the strips only: a buffer at a tile or SRAM pin would
+        # be settled into a strip and drive the long wire itself
+        if {![[[$iterm getInst] getMaster] isCore]} {
+            continue
+        }
         set net [$iterm getNet]
         lassign [[$iterm getInst] getLocation] x y
         $net setDoNotTouch 0
@@ -160,26 +166,55 @@ proc capture_hold_buffers {margin} {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name capture_hold_$added -net_name capture_hold_${added}_net
         $net setDoNotTouch 1
+        lappend ::capture_pins $pin
         incr added
     }
     puts "Hold at the ends of untouchable nets: $added capture pins given a BUFx2"
     return $added
 }
-if {[capture_hold_buffers $hold_margin] > 0} {
-    settle_and_legalise
-    set closed {}
-    foreach name [long_nets] {
-        set net [$block findNet $name]
-        if {![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend closed $net
+# The margin at these endpoints is larger: repair here sees the long nets on
+# their M2 routes, slower than the M6 that they take once lifted, and on the
+# crossings hold fell by 21 ps (run signoff_04, +8.3 to -13.1 ps at FF) and
+# 29 ps (run signoff_05, +14.7 to -14.0 ps) from this stage to sign-off.
+# Every endpoint of an untouchable net within 45 ps of hold gets its BUFx2,
+# and then one more BUFx2 ahead of its pin in each round while it stays
+# within that margin, up to four rounds. Hold repair itself cannot be held to
+# these pins: with every other net closed it found the worst endpoint
+# unrepairable and stopped without a change (a trial of this stage).
+proc pad_capture_hold {margin} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set short {}
+        foreach pin $::capture_pins {
+            set path [find_timing_paths -path_delay min -to $pin]
+            if {[llength $path] == 0} {
+                error "Hold at the ends of untouchable nets: no hold path to [get_full_name $pin]"
+            }
+            if {[get_property $path slack] < $margin} {
+                lappend short $pin
+            }
         }
+        puts "Hold at the ends of untouchable nets: round $round, [llength $short] of [llength $::capture_pins] pins within $margin ps"
+        if {[llength $short] == 0} {
+            break
+        }
+        foreach pin $short {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name capture_pad_$added -net_name capture_pad_${added}_net
+            incr added
+        }
+        settle_and_legalise
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-    foreach net $closed {
-        $net setDoNotTouch 0
-    }
+    puts "Hold at the ends of untouchable nets: $added more BUFx2 ahead of capture pins"
+}
+set capture_margin 45
+set ::capture_pins {}
+if {[capture_hold_buffers $capture_margin] > 0} {
     settle_and_legalise
+    pad_capture_hold $capture_margin
 }
 
 estimate_parasitics -global_routing
@@ -199,7 +234,9 @@ global_connect
 # 800) in trials, and so did it with three times the spacing on the nets of
 # 200 um or more (usage 806); given after that session, for the detailed
 # router alone, the rules made its first pass five times slower, with 14,169
-# markers at 30% against 2,600 (trial record top_trials_05).
+# markers at 30% against 2,600 (trial record top_trials_05). The nets of
+# 200 um or more now take twice the spacing on M6 alone, after that session
+# (space_long_nets in long_nets.tcl).
 lift_long_nets $folder
 
 write_guides $folder/global_route.guide

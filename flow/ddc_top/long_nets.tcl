@@ -58,27 +58,63 @@ proc long_nets {{threshold 150.0}} {
 }
 
 # The trunk's nets that cross the die: the feed of the east branch and the
-# two nets from the channel's drivers to the tile clock pins. The global
-# router put the east feed on M2 in the channel despite its clock layers: in
-# the routed trial of records top_trials_03 it ran 252 um there at minimum
-# width (8,065 ohm extracted), and the east strip's clock came about 100 ps
-# later than the tree's balance had allowed for. Lifted with the long nets,
-# the feed takes its wide rule on M6 and M7.
+# nets from the channel's drivers to the tile clock pins. The global router
+# put the east feed on M2 in the channel despite its clock layers: in the
+# routed trial of records top_trials_03 it ran 252 um there at minimum width
+# (8,065 ohm extracted), and the east strip's clock came about 100 ps later
+# than the tree's balance had allowed for. Lifted with the long nets, the
+# feed takes its wide rule on M6 and M7. The tile clock pins' nets are found
+# from the pins up through any buffers to the channel's drivers: the tree's
+# repair had put a BUFx24 behind the west driver in run signoff_05, so the
+# driver's own net was one short hop, the net to six tile clock pins was left
+# to the router, which ran it 161 um on M2, and the tiles' clock pins saw
+# 427 ps of transition at SS.
 proc trunk_clock_nets {} {
     set block [ord::get_db_block]
     set names {}
-    foreach {inst_name term} {clk_branch_east_buf A clk_tile_west_root Y clk_tile_east_root Y} {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set net [[$inst findITerm $term] getNet]
+    set feed [$block findInst clk_branch_east_buf]
+    if {$feed ne "NULL"} {
+        set net [[$feed findITerm A] getNet]
         if {$net eq "NULL"} {
-            error "Long nets: $inst_name/$term has no net"
+            error "Long nets: clk_branch_east_buf/A has no net"
         }
         lappend names [$net getName]
     }
-    return $names
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ddc_tile"} {
+            continue
+        }
+        set net [[$inst findITerm clk] getNet]
+        if {$net eq "NULL"} {
+            error "Long nets: [$inst getName]/clk has no net"
+        }
+        # Up through buffers to the channel's driver of this half
+        while {1} {
+            lappend names [$net getName]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "Long nets: the clock net [$net getName] of [$inst getName] has no driver"
+            }
+            if {[string match clk_tile_*_root [$driver getName]]} {
+                break
+            }
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                error "Long nets: [$driver getName] drives [$inst getName]'s clock and is no buffer"
+            }
+            set net ""
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
 }
 
 # The drivers of long nets. Placement gives each crossing a BUFx16f
@@ -89,9 +125,17 @@ proc trunk_clock_nets {} {
 # resizer makes the buffers (insert_buffer), so that timing repair can run
 # after them: made in the database, they left the estimator's state
 # inconsistent (EST-0104 in the next repair, in a trial).
+proc strip_edges {} {
+    set block [ord::get_db_block]
+    set middle [lindex [lsort -real -decreasing -index 0 [lmap blockage [$block getBlockages] {
+        list [[$blockage getBBox] getDX] [$blockage getBBox]}]] 0 1]
+    return [list [$middle xMin] [$middle xMax]]
+}
+
 proc buffer_weak_long_drivers {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    lassign [strip_edges] west_x east_x
     set added 0
     foreach name [long_nets] {
         set net [$block findNet $name]
@@ -102,6 +146,27 @@ proc buffer_weak_long_drivers {} {
             }
         }
         if {$driver eq ""} {
+            # An input port that drives a long net gets the strong buffer
+            # beside its pin: test_mode ran from its pin to six loads in both
+            # strips over about 500 um of wire, 374 ps of slew at SS in run
+            # signoff_05
+            set port [lindex [$net getBTerms] 0]
+            if {$port eq "" || [$port getIoType] ne "INPUT"} {
+                continue
+            }
+            # A port over the tiles has no row beside it; its loads get a
+            # buffer in each strip instead (split_far_loads)
+            set box [$port getBBox]
+            if {[$box xMin] > $west_x && [$box xMin] < $east_x} {
+                continue
+            }
+            set touch [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
+                -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+                -buffer_name long_driver_$added -net_name long_driver_${added}_net
+            $net setDoNotTouch $touch
+            incr added
             continue
         }
         set inst [$driver getInst]
@@ -119,6 +184,86 @@ proc buffer_weak_long_drivers {} {
         incr added
     }
     puts "Long nets: $added weak drivers given a strong buffer"
+}
+
+# A long net with loads in both strips (a reset, test_mode) has the far
+# strip's loads behind a BUFx12f of their own, which the settle then puts at
+# that strip's facing edge (strips.tcl), so that the wire across the die ends
+# in one input pin. In run signoff_05 the reset net to u_output_reset_sync ran
+# 414 um to four loads in both strips from one BUFx12f (466 ps of slew at SS).
+# A net driven from over the tiles (test_mode's and scan_enable's ports sit
+# on the top edge there) has each strip's loads behind a buffer at that
+# strip's edge, level with the driver.
+proc split_far_loads {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [strip_edges] west_x east_x
+    set added 0
+    foreach name [long_nets] {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getLocation]
+            }
+        }
+        foreach port [$net getBTerms] {
+            set driver [list [[$port getBBox] xMin] [[$port getBBox] yMin]]
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign $driver driver_x driver_y
+        if {$driver_x <= $west_x} {
+            set far_sides {east}
+        } elseif {$driver_x >= $east_x} {
+            set far_sides {west}
+        } elseif {[llength [$net getBTerms]] > 0} {
+            set far_sides {west east}
+        } else {
+            # A tile's output: its loads are the strips' capture registers
+            continue
+        }
+        set groups [dict create west {} east {}]
+        set ys [dict create west {} east {}]
+        set near 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            lassign [$load getLocation] x y
+            set side [expr {$x <= $west_x ? "west" : ($x >= $east_x ? "east" : "middle")}]
+            if {[[$load getMaster] isCore] && $side in $far_sides} {
+                dict lappend groups $side [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+                dict lappend ys $side $y
+            } else {
+                incr near
+            }
+        }
+        foreach side $far_sides {
+            set pins [dict get $groups $side]
+            if {[llength $pins] == 0 || ([llength $far_sides] == 1 && $near == 0)} {
+                continue
+            }
+            set x [expr {$side eq "east" ? $east_x + 1000 : $west_x - 2000}]
+            if {[llength $far_sides] == 2} {
+                set y $driver_y
+            } else {
+                set side_ys [dict get $ys $side]
+                set y [expr {[tcl::mathop::+ {*}$side_ys] / [llength $side_ys]}]
+            }
+            set touch [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name far_loads_$added -net_name far_loads_${added}_net
+            $net setDoNotTouch $touch
+            puts "Long nets: $name has [llength $pins] loads in the $side strip behind far_loads_$added"
+            incr added
+        }
+    }
+    puts "Long nets: $added groups of far loads given a buffer of their own"
 }
 
 proc lift_long_nets {folder {nets {}}} {
@@ -171,6 +316,40 @@ proc lift_long_nets {folder {nets {}}} {
     }
     file delete -force $db_file
     puts "Long nets: $replaced routed on M5 to M7, [llength [trunk_clock_nets]] of them the trunk's clock nets"
+    space_long_nets $nets
+}
+
+# Over the tiles the long nets run side by side on M6, and at minimum spacing
+# their neighbours give most of their capacitance: in run signoff_05 the
+# crossing u_cross_east_queue_data/launch[56] (252 um of M6, 3,276 ohm) had
+# 67 fF, 59.6 fF of it to the two nets beside it, and 476.6 ps of slew at SS,
+# while sign-off's extraction reads any wider wire at the minimum width's
+# resistance. The long nets of 200 um or more therefore keep twice the
+# spacing on M6, given to the detailed router once their guides are in
+# place: given to the long nets' own global routing session, the rule
+# stopped it with GRT-0228 at its start (a trial on the global-route
+# database of run signoff_05). Their guides leave room: over the tiles the
+# session put at most six long nets in a gcell row of 15 M6 tracks.
+proc space_long_nets {nets {threshold 200.0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    if {[$block findNonDefaultRule long_spaced] eq "NULL"} {
+        create_ndr -name long_spaced -spacing {M6 0.064}
+    }
+    set rule [$block findNonDefaultRule long_spaced]
+    set spaced 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] >= $threshold * $dbu} {
+            $net setNonDefaultRule $rule
+            incr spaced
+        }
+    }
+    puts "Long nets: $spaced of them take twice the spacing on M6"
 }
 
 # ------------------------------------------------------------------------------
