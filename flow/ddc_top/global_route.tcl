@@ -234,9 +234,9 @@ global_connect
 # 800) in trials, and so did it with three times the spacing on the nets of
 # 200 um or more (usage 806); given after that session, for the detailed
 # router alone, the rules made its first pass five times slower, with 14,169
-# markers at 30% against 2,600 (trial record top_trials_05). The nets of
-# 200 um or more now take twice the spacing on M6 alone, after that session
-# (space_long_nets in long_nets.tcl).
+# markers at 30% against 2,600 (trial record top_trials_05). Twice the
+# spacing on M6 alone for the nets of 200 um or more, after that session, is
+# an option (FLOW_LONG_SPACING, long_nets.tcl), off by default.
 lift_long_nets $folder
 
 write_guides $folder/global_route.guide

@@ -316,7 +316,9 @@ proc lift_long_nets {folder {nets {}}} {
     }
     file delete -force $db_file
     puts "Long nets: $replaced routed on M5 to M7, [llength [trunk_clock_nets]] of them the trunk's clock nets"
-    space_long_nets $nets
+    if {[info exists ::env(FLOW_LONG_SPACING)] && $::env(FLOW_LONG_SPACING) eq "1"} {
+        space_long_nets $nets
+    }
 }
 
 # Over the tiles the long nets run side by side on M6, and at minimum spacing
@@ -324,12 +326,15 @@ proc lift_long_nets {folder {nets {}}} {
 # crossing u_cross_east_queue_data/launch[56] (252 um of M6, 3,276 ohm) had
 # 67 fF, 59.6 fF of it to the two nets beside it, and 476.6 ps of slew at SS,
 # while sign-off's extraction reads any wider wire at the minimum width's
-# resistance. The long nets of 200 um or more therefore keep twice the
-# spacing on M6, given to the detailed router once their guides are in
-# place: given to the long nets' own global routing session, the rule
-# stopped it with GRT-0228 at its start (a trial on the global-route
-# database of run signoff_05). Their guides leave room: over the tiles the
-# session put at most six long nets in a gcell row of 15 M6 tracks.
+# resistance. With FLOW_LONG_SPACING=1 the long nets of 200 um or more keep
+# twice the spacing on M6, given to the detailed router once their guides
+# are in place (over the tiles the session puts at most six long nets in a
+# gcell row of 15 M6 tracks). It is off by default: given to the long nets'
+# own global routing session, the rule stopped it with GRT-0228 at its start
+# (a trial on the global-route database of run signoff_05), and given to the
+# detailed router alone (425 nets), its first pass ran about four times
+# slower than without it, with 8,667 markers at 30% against 2,391, and the
+# run was stopped after 24 minutes at 40% (commit d253165).
 proc space_long_nets {nets {threshold 200.0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
