@@ -243,7 +243,12 @@ proc split_far_loads {} {
         }
         foreach side $far_sides {
             set pins [dict get $groups $side]
-            if {[llength $pins] == 0 || ([llength $far_sides] == 1 && $near == 0)} {
+            # A net whose loads all lie in the far strip gets the buffer too
+            # when it has several: in the routed trial of commit d253165 a
+            # repair buffer in the west strip drove the east reset tree's six
+            # loads over 253 um (339 to 342 ps at SS); a crossing's one
+            # capture register is left as it is
+            if {[llength $pins] == 0 || ([llength $far_sides] == 1 && $near == 0 && [llength $pins] < 2)} {
                 continue
             }
             set x [expr {$side eq "east" ? $east_x + 1000 : $west_x - 2000}]
