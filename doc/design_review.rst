@@ -239,9 +239,11 @@ check that ran and missed is marked as open. The findings are listed below.
        followed by a BUFx16f (tile outputs: BUFx12f port buffers), and the
        top's scan chains stay inside one strip.
      - sign-off electrical check on the routed top at every corner, run
-       ``signoff_04``: 13 pins over 320 ps at SS and 2 at TT and FF (worst
-       378.3 ps, ends of nets of about 250 um over the tiles), against 106
-       pins and 596.5 ps in run ``signoff_02``; open (``signoff/pending``)
+       ``signoff_06``: 15 pins over 320 ps at SS and 10 at TT and FF (worst
+       444.6 ps, ends of nets of about 250 um over the tiles, and three tile
+       inputs driven by an INVx1), against 13 pins and 378.3 ps in run
+       ``signoff_04`` and 106 pins and 596.5 ps in run ``signoff_02``; open
+       (``signoff/pending``)
    * - B2
      - A crossing on M4 in the channel (238 um, 4.8 kohm, 60 fF) has more RC
        than the M6 net that slewed 538 ps.
@@ -258,10 +260,10 @@ check that ran and missed is marked as open. The findings are listed below.
      - medium
      - Crossings are register to register with no logic between, and have
        their own budget (specification, section 8.2).
-     - setup of the top's sign-off, run ``signoff_04``: passes in both
-       modes at every corner (worst +7.6 ps at SS, a scan input); hold of
-       ten crossings misses by up to 13.1 ps at FF, open
-       (``signoff/pending``)
+     - setup and hold of the top's sign-off, run ``signoff_06``: pass in
+       both modes at every corner (+49.8 ps setup at SS, +6.1 ps hold at
+       FF), with the crossings' capture pins padded to 45 ps of hold at
+       global routing (C9)
    * - B4
      - Added register stages on the captured stream make the queue's ready
        loop about six cycles long, and a database pause of a row while the
@@ -358,3 +360,45 @@ check that ran and missed is marked as open. The findings are listed below.
        SRAMs' grid (``flow/ddc_top/pdn.tcl``).
      - sign-off IR check of run ``signoff_05``: 1.48% on VDD and 1.47% on
        VSS (10.3 mV at the SRAMs), which passes
+   * - C8
+     - The tiles were shared between the two tile clock drivers by their
+       origin, so the west driver took six tiles; the tree's repair put a
+       BUFx24 behind it, and the net from that buffer to the six clock pins,
+       which the long nets' route did not know, ran 161 um on M2: 427 ps of
+       transition at ``u_tile_2/clk`` at SS, against which the tile's view
+       asked 118 ps of setup at its scan inputs, and setup missed by 71.2 ps
+       there (run ``signoff_05``).
+     - high
+     - The tiles go to the drivers by their centre, four each, and every net
+       from a driver to the tile clock pins, traced through any buffer, is
+       routed with the long nets on M5 to M7 (``flow/ddc_top/cts.tcl``,
+       ``flow/ddc_top/long_nets.tcl``).
+     - sign-off setup of run ``signoff_06`` at every corner in both modes;
+       the tiles' clock pins read 70 to 212 ps at SS on that database
+   * - C9
+     - The clock balance counted the east branch's feed, 248 um of M6 under a
+       wide rule, at a fifth of M6's resistance, but sign-off's extraction
+       reads a wire at its layer's minimum-width resistance whatever its
+       width: the feed took 120 ps at SS against 77 ps assumed, the east
+       strip was clocked 66 ps after the west at FF, and crossings into the
+       east strip missed hold by up to 14.0 ps at FF (runs ``signoff_04``
+       and ``signoff_05``).
+     - high
+     - The balance counts the feed at M6's minimum-width rate, and each
+       capture register of an untouchable net within 45 ps of hold at global
+       routing takes a BUFx2 ahead of its pin, and more while it stays within
+       45 ps (``flow/ddc_top/global_route.tcl``).
+     - sign-off hold of run ``signoff_06`` at every corner in both modes
+   * - C10
+     - ``test_mode``, whose port stands on the top edge over the tiles, and
+       the reset net to ``u_output_reset_sync`` each drove loads in both
+       strips over 414 to 500 um of wire (466 ps and 374 ps of slew at SS,
+       run ``signoff_05``).
+     - medium
+     - An input port in a strip gets a strong buffer beside it; each strip's
+       loads of a port over the tiles, and the far strip's loads of a long
+       net with loads in both strips, sit behind a BUFx12f of their own at
+       that strip's facing edge (``flow/ddc_top/long_nets.tcl``).
+     - sign-off electrical check of run ``signoff_06``: neither net's loads
+       are among the pins over the limit; the far buffers' inputs, at the
+       end of a 250 um crossing, are (item ``ddc_top:electrical``, open)

@@ -16,14 +16,15 @@ The function, ports and registers are given in the Ulladulla-DDC
 Specification and the Ulladulla-DDC Interface. This document gives what the
 chip needs to place, supply, clock, reset, test and time the block.
 
-The block is not signed off. Run ``signoff_04`` (``make signoff`` from a
-clean clone at the frozen outlines of section 2) gave ``SIGNOFF PASS`` for
-the tile and ``SIGNOFF FAIL`` for the top, whose open items are listed in
-section 13: the top routed to the end with no violation and passes DRC, LVS
-and setup, and misses hold on ten crossings, slew at 13 pins and static IR
-drop at the SRAMs. Run ``signoff_05`` added M7 straps over the SRAMs, and
-the drop passes there; hold and slew still fail. Every measured figure below
-names the run that made it.
+The block is not signed off. Run ``signoff_06`` (``make signoff`` from a
+clean clone at the frozen outlines of section 2, with the stages up to the
+top's clock tree taken from a build of the same inputs) gave ``SIGNOFF
+PASS`` for the tile and ``SIGNOFF FAIL`` for the top, whose open items are
+listed in section 13: the top routed to the end with no violation and
+passes DRC, LVS, static IR drop, and setup and hold in both modes at every
+corner, and misses the slew limit at 15 pins. Runs ``signoff_04`` and
+``signoff_05`` are the two clean runs before it. Every measured figure
+below names the run that made it.
 Figures that name run ``signoff_02`` were measured on the outlines in use
 before the RTL freeze (top 341.928 x 227.340 um, tile 54.216 x 106.380 um)
 and have not been measured again at the frozen outlines.
@@ -171,7 +172,7 @@ The specification's limit of 2.5% static drop on each rail is shared between
 the levels as shown below (Ulladulla-DDC Specification, section 7.4). Both
 levels are analysed with ideal supplies, the top at the bump feed points of
 section 5.1 and each tile at its own M5 supply pins, and the SRAMs are given
-2 mW each. The top's figures come from sign-off in run ``signoff_05``, with
+2 mW each. The top's figures come from sign-off in run ``signoff_06``, with
 M7 straps 2.7 um apart over each SRAM (2.13% on VSS without them, run
 ``signoff_04``), and the tile's from run ``signoff_02``.
 
@@ -179,15 +180,14 @@ M7 straps 2.7 um apart over each SRAM (2.13% on VSS without them, run
 Level    Share     VDD measured   VSS measured   Worst point
 =======  ========  =============  =============  ==================================
 tile     0.75%     0.144%         0.121%         clock buffer of stage 5
-top      1.75%     1.476%         1.466%         SRAMs (VDD a west one, VSS an
-                                                 east one)
-sum      2.50%     1.620%         1.587%
+top      1.75%     1.482%         1.471%         SRAMs
+sum      2.50%     1.626%         1.592%
 =======  ========  =============  =============  ==================================
 
 The two shares take up the whole 2.5%, so no part of the block's limit is
 left to the chip. The drop in the chip's package, bumps and any grid above
 M9 is outside the block's analysis and must be held by the chip's own budget.
-The 0.88% that the block did not use (runs ``signoff_05`` and
+The 0.87% that the block did not use (runs ``signoff_06`` and
 ``signoff_02``) is a margin of those runs, not a share that the chip can
 claim.
 
@@ -214,17 +214,17 @@ handshake, whose held bits are bounded to one compute period with hold
 removed. The clock insertion delays of the routed top, from the clock pin to
 the sinks, are given below (``make clock-report``, and the mean that the
 port budgets count from as sign-off's clocks check reads it, run
-``signoff_04``). The Liberty views carry the same trees as clock tree path
+``signoff_06``). The Liberty views carry the same trees as clock tree path
 arcs.
 
 =======  ============================  ==========  ==========  ==========
 Clock    Sinks                         SS ps       TT ps       FF ps
 =======  ============================  ==========  ==========  ==========
-clk      registers, mean               480.0       368.1       304.7
-clk      registers, latest             512.8       394.3       328.8
-clk      mean for the port budgets     470.3       361.4       299.7
-clk      tile clock pins, mean         265.3       230.1       213.8
-pclk     registers, mean               132.7       94.8        74.1
+clk      registers, mean               466.0       356.9       295.4
+clk      registers, latest             501.9       373.2       310.4
+clk      mean for the port budgets     456.2       350.2       290.3
+clk      tile clock pins, mean         243.6       200.4       177.6
+pclk     registers, mean               133.0       94.9        74.2
 =======  ============================  ==========  ==========  ==========
 
 7 Ports
@@ -443,7 +443,11 @@ measured ratio, and in run ``signoff_04`` the view is the pessimistic one:
 ``u_tile_0/pred_data[4]`` into ``first_data[4]`` read -7.4 ps at SS in
 sign-off and +9.7 ps flat (``u_tile_4/pred_data[48]``: +13.3 ps flat).
 Flat timing of that run fails inside the tiles instead, on scan-in paths
-(``signoff/pending``, item ``flat_timing``).
+(``signoff/pending``, item ``flat_timing``). In run ``signoff_06``, with
+the tiles' clock pins at 70 to 212 ps of transition, flat timing passes
+setup at every corner and hold at SS and TT, and misses hold at FF by up
+to 7.5 ps at 25 scan inputs inside the tiles, 21 of them in tiles 1 and
+5, the two whose clock pins see the slowest edges (208 and 212 ps at SS).
 
 12 Estimates
 ============
@@ -471,15 +475,13 @@ figure. The full list is kept in ``signoff/pending``.
 =================  ===================================================================  ====================
 Item               Figure                                                               Run
 =================  ===================================================================  ====================
-``top_hold``       -14.0 ps at FF on five endpoints of crossings, whose capture         ``signoff_05``
-                   registers are clocked about 90 ps after their launch registers;
-                   -4.9 ps at SS on a tile output into ``u_prediction_rows``
-``top_slew``       16 pins over the 320 ps slew limit at SS (7 at TT and FF), worst     ``signoff_05``
-                   476.6 ps, at the ends of nets of about 250 um over the tiles
-                   (13 pins, 378.3 ps in run ``signoff_04``)
-``tile clocks``    the tiles' clock pins see 427 to 470 ps of transition at SS from     ``signoff_05``
-                   the top's clock trunk
-``flat_timing``    see section 11                                                       ``signoff_04``
+``top_slew``       15 pins over the 320 ps slew limit at SS (10 at TT and FF), worst    ``signoff_06``
+                   444.6 ps, at the ends of nets of about 250 um over the tiles and
+                   on four nets of about 100 um driven by an INVx1 (16 pins,
+                   476.6 ps in run ``signoff_05``)
+``tile clocks``    the tiles' clock pins see 70 to 212 ps of transition at SS (427 to   ``signoff_06``
+                   470 ps in runs ``signoff_04`` and ``signoff_05``)
+``flat_timing``    hold -7.5 ps at FF at 25 scan inputs inside the tiles, section 11    ``signoff_06``
 ``top_route``      the top's ECO stage is off: the router crashed in it after a         ``signoff_04``
                    resize, and its plain route counted over 500,000 violations in
                    its first pass on the routed top

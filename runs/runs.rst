@@ -47,6 +47,8 @@ signoff_03      ddc_top   det. route   n/a          n/a         n/a       296   
 signoff_04      ddc_tile  sign-off     +315.5       0           +3.8      0        2,966.7
 signoff_04      ddc_top   sign-off     +7.6         0           -13.1     0        5,853.5
 signoff_05      ddc_top   sign-off     -71.2        -185.1      -14.0     0        5,848.2
+signoff_06      ddc_tile  sign-off     +315.5       0           +3.8      0        2,966.7
+signoff_06      ddc_top   sign-off     +49.8        0           +6.1      0        5,737.9
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -146,3 +148,15 @@ record.
 routing, with the tile and the top's first stages taken from
 ``signoff_04`` by content key. Its top's figures are those of its sign-off
 run with ``--record``: IR drop passes, hold and slew fail.
+
+``signoff_06`` is ``make signoff`` in a clean clone at commit ``86c132d``
+(the tiles' clock nets, the strips' clock balance, the crossings' hold
+margin and buffers for far loads), pulled to ``e59468a`` (the pending list)
+before the top's sign-off step, with the stages up to the top's clock tree
+taken from a build of the same inputs by content key. Setup and hold pass
+at the top in both modes at every corner; slew stays open. A first clean
+run at commit ``d253165``, with twice the spacing on M6 for the long nets,
+was stopped in detailed routing; both are in its record, with a routed
+trial of the same global-route database. The top's figures in
+``runs/signoff.csv`` are those of a second sign-off run of its database
+with ``--record``.

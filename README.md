@@ -9,9 +9,9 @@ whose residual is large for its neighbourhood. It is hardened on ASAP7 at a
 eight times, and `ddc_top`, which holds the tiles, the feeders, the eight
 lanes, the APB3 registers and all ten SRAMs.
 
-![ddc_top after routing](runs/signoff_04.png)
+![ddc_top after routing](runs/signoff_06.png)
 
-The picture shows the routed `ddc_top` of run `signoff_04`, at the frozen
+The picture shows the routed `ddc_top` of run `signoff_06`, at the frozen
 outline: the eight tiles in two rows, the SRAMs at the west and east edges,
 and the strips of top logic beside them, with its LVT, RVT and SLVT cells in
 three colours.
@@ -27,53 +27,61 @@ for the slew misses), the lane's threshold select in stage 3 (`a12a861`,
 for the top's setup miss) and a reset for each half of the APB handshake
 (`acc94ef`, for the four-state check).
 
-- Tile: `SIGNOFF PASS ddc_tile` (28 passed) in the clean run `signoff_04`,
-  with the figures of record `tile_route_05`, which also wrote the tile's
-  figures in the record file `runs/signoff.csv`: 59.5% utilization, stage
-  spread 103.3 ps, setup +315.5 ps, hold +3.8 ps, port skew 38.3 ps.
-- Top: the clean run `signoff_04` routed the top at the frozen outline to
-  the end (detailed routing with no violation) and gave `SIGNOFF FAIL
-  ddc_top` with 26 checks passed, among them DRC, LVS, routing, setup in
-  both modes at every corner (+7.6 ps at SS), clocks, crossings, power and
-  the benches. It failed on hold (-13.1 ps at FF on ten crossings), slew
-  (13 pins over 320 ps at SS, ends of nets of about 250 um over the tiles),
-  static IR drop at the SRAMs (2.13% against 1.75%) and the record file.
-- Run `signoff_05` (commit `5861ede`, a clean clone with the stages before
-  the top's grid taken from `signoff_04`) adds M7 straps over the SRAMs:
-  the static drop passes (1.48% VDD, 1.47% VSS); hold (-14.0 ps at FF,
-  five endpoints) and slew (16 pins, worst 476.6 ps) still fail, and setup
-  now fails on four scan-input paths into `u_tile_2` (-71.2 ps at SS),
-  whose clock pin sees 427 ps of transition from the top's trunk.
-- The tiles' clock pins see 427 to 470 ps of transition at SS from the
-  top's clock trunk, which sign-off's clock slew check (register pins only)
-  does not read, and flat timing fails inside the tiles on scan-in paths.
+- Tile: `SIGNOFF PASS ddc_tile` in the clean runs `signoff_04`,
+  `signoff_05` and `signoff_06`, with the figures of record
+  `tile_route_05`, which also wrote the tile's figures in the record file
+  `runs/signoff.csv`: 59.5% utilization, stage spread 103.3 ps, setup
+  +315.5 ps, hold +3.8 ps, port skew 38.3 ps.
+- Top: run `signoff_06` (`make signoff` in a clean clone at commit
+  `86c132d`, with the stages up to the top's clock tree taken from a build
+  of the same inputs by content key) gives `SIGNOFF FAIL ddc_top` with 28
+  checks passed, among them setup and hold in both modes at every corner
+  (+49.8 ps setup at SS, +6.1 ps hold at FF), DRC, LVS, routing, static IR
+  drop (1.48%), clocks, crossings, power and the benches. Slew is open
+  (listed in `signoff/pending`): 15 pins over 320 ps at SS, worst
+  444.6 ps, eleven of them at the ends of nets of about 250 um over the
+  tiles (six on one reset net) and four on nets of about 100 um driven by
+  an INVx1. The record check failed in that run
+  because `runs/signoff.csv` still held the figures of `signoff_05`; it
+  was rewritten from a second sign-off run of the same database with
+  `--record`, which reads `SIGNOFF OPEN ddc_top` (28 passed; open:
+  electrical).
+- Setup and hold at the top were closed by the causes found in
+  `signoff_05`: the tiles' clock pins (now 70 to 212 ps of transition at
+  SS, from 427 to 470 ps), the clock balance's reading of the east feed,
+  and the crossings' hold margin (`doc/design_review.rst`, C8 and C9).
+- Flat timing of the top with its eight tiles (run `signoff_06`) passes
+  setup at every corner and hold at SS and TT, and misses hold at FF by up
+  to 7.5 ps at 25 scan inputs inside the tiles, 21 of them in tiles 1 and
+  5, whose clock pins see the slowest edges (item `flat_timing`).
 
 Every open item, with its figure, is in `signoff/pending`.
 
 The table below gives each target of the specification against its
 measured figure, with the run that gave it. Run `signoff_04` is at commit
-`0b6df8c`, `signoff_05` at commit `5861ede`, and `tile_route_05` at commit
-`6184ac4`.
+`0b6df8c`, `signoff_05` at commit `5861ede`, `signoff_06` at commit
+`86c132d` (sign-off at `e59468a`, which changes the pending list only), and
+`tile_route_05` at commit `6184ac4`.
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +315.5 ps; top +7.6 ps, both modes, every corner (`signoff_04`); -71.2 ps on four scan-input paths into a tile (`signoff_05`, open) | `tile_route_05`, `signoff_04`, `signoff_05` (sign-off) |
-| Hold at FF | 8 ps uncertainty | tile +3.8 ps; top -14.0 ps at FF on five endpoints, crossings (open; -13.1 ps in `signoff_04`) | `tile_route_05`; `signoff_05` (sign-off) |
+| Compute clock, setup at SS | 1.0 GHz | tile +315.5 ps; top +49.8 ps, both modes, every corner | `tile_route_05`; `signoff_06` (sign-off) |
+| Hold at FF | 8 ps uncertainty | tile +3.8 ps; top +6.1 ps at FF, every corner and mode passes (-14.0 ps in `signoff_05`) | `tile_route_05`; `signoff_06` (sign-off) |
 | Throughput | >= 7.3 pixels per cycle | 7.31 | top bench at commit `0c7b9e4` |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
 | Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels; tile without survivors, top with four, listed in `signoff/pending` | sign-off function checks at commit `0c7b9e4`, tile again in `tile_route_05` |
 | Tile cells | 18,000 planned, 27,000 allowed | 17,755 synthesized, 19,932 routed | `tile_route_05` |
-| Top cells | 30,000 planned, 45,000 allowed | 31,309 synthesized, 40,984 routed | `signoff_04` |
-| SLVT share | <= 28% | tile 12.4%; top 0.5% | `tile_route_05`; `signoff_04` |
+| Top cells | 30,000 planned, 45,000 allowed | 31,309 synthesized, 39,528 placed (sign-off's count of placed cells) | `signoff_06` |
+| SLVT share | <= 28% | tile 12.4%; top 0.4% | `tile_route_05`; `signoff_06` |
 | Tile utilization | 60% | 59.5% of the core without fill and taps (`make check-floorplan`) | `tile_route_05` |
-| Die area | tile <= 5,313 um2, top <= 72,954 um2 | 5,312.8 um2; 72,953 um2 | `tile_route_05`; `signoff_04` |
+| Die area | tile <= 5,313 um2, top <= 72,954 um2 | 5,312.8 um2; 72,953 um2 | `tile_route_05`; `signoff_06` |
 | Channels | <= 10 um | 9.99 um, every tile pin on the top's tracks | floorplan check on the top of `top_route_11` |
 | Stage balance | within 120 ps, routed tile | 103.3 ps | `tile_route_05` |
-| Static IR drop | 0.75% tile, 1.75% top | tile 0.17%; top 1.48% VDD, 1.47% VSS (2.13% before the SRAMs' M7 straps, `signoff_04`) | `tile_route_05`; `signoff_05` |
-| Clock slew | 60 ps at TT | tile 31.0 ps; top 57.9 ps | `tile_route_05`; `signoff_04` |
-| Port skew | 50 ps | tile 38.3 ps at SS; top 35.2 ps at FF | `tile_route_05`; `signoff_04` |
-| Slew | 320 ps | tile passes; top 16 pins over at SS, worst 476.6 ps (open; 13 pins, 378.3 ps in `signoff_04`) | `tile_route_05`; `signoff_05` |
-| DRC, LVS | no error | both levels pass | `tile_route_05`; `signoff_04` |
+| Static IR drop | 0.75% tile, 1.75% top | tile 0.17%; top 1.48% (10.4 mV) | `tile_route_05`; `signoff_06` |
+| Clock slew | 60 ps at TT | tile 31.0 ps; top 56.0 ps | `tile_route_05`; `signoff_06` |
+| Port skew | 50 ps | tile 38.3 ps at SS; top 34.3 ps | `tile_route_05`; `signoff_06` |
+| Slew | 320 ps | tile passes; top 15 pins over at SS, worst 444.6 ps (open; 16 pins, 476.6 ps in `signoff_05`) | `tile_route_05`; `signoff_06` |
+| DRC, LVS | no error | both levels pass | `tile_route_05`; `signoff_06` |
 
 ## Tools
 
