@@ -160,3 +160,7 @@ was stopped in detailed routing; both are in its record, with a routed
 trial of the same global-route database. The top's figures in
 ``runs/signoff.csv`` are those of a second sign-off run of its database
 with ``--record``.
+
+``make ci`` ran from a fresh clone with an empty ``HOME`` through
+``.ci/run`` at commit ``ff493fc``: 14 passed, 0 failed, in 419 s, beside a
+detailed routing trial on other cores.
