@@ -206,6 +206,31 @@ A second sign-off run of the top with ``--record`` (``build/signoff_rec``,
 with the record file in step, every check that fails is on the pending
 list, and the only one is slew.
 
+4. Routed trial after this run
+==============================
+
+A build copied from this run's took the top from its tree stage to the
+end at commit ``5a2dc43`` (the far buffer of commit ``d8a9bb9``, and a
+clock driver for each column of two tiles), with detailed routing at 14
+threads: markers 10,086, 1,055, 654, 18, 3, 3, 0; global routing without
+overflow, setup +72.0 ps and hold +14.5 ps after its repair. Sign-off with
+``--only slack,electrical``:
+
+- Slew: 11 pins over at SS (worst 468.4 ps, the crossing
+  ``u_cross_east_queue_data/out[33]``), none on the east reset tree, whose
+  six pins the far buffer of ``d8a9bb9`` removed; the rest are crossings,
+  one far buffer and INVx1 drivers as in this run.
+- Slack: setup +11.7 ps at SS (``rst_n`` to ``u_output_reset_sync``), and
+  hold -11.8 ps at FF on two tile scan inputs fed from the top's
+  ``scan_in`` ports (``scan_in[25]`` to ``u_tile_6/scan_in[1]``): the
+  tiles' clocks came 20 to 30 ps later than in this run.
+- Flat timing (``FLAT_CORNERS="fast slow"``, func): setup passes, hold at
+  FF -5.2 ps (TNS -20.5 ps, 9 scan inputs inside tiles 1, 5 and 6) against
+  -7.5 ps (25 endpoints) here.
+
+The column drivers were reverted (the commit after ``5a2dc43``), as they
+broke sign-off's hold at the top; the far buffer stays.
+
 .. image:: signoff_06.png
    :width: 400px
 

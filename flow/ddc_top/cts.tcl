@@ -155,27 +155,8 @@ if {$level eq "ddc_top"} {
         set tile_net [new_net clk_tiles_$side]
         [buffer_pin $tile_driver in] connect $branch_net($side)
         [buffer_pin $tile_driver out] connect $tile_net
-        # Each column of two tiles (one above the channel, one below) has a
-        # driver of its own beside the half's driver, so that no net runs
-        # past one column to the next: with one net for the half, the far
-        # column's clock pins (tiles 1 and 5) saw 208 and 212 ps of
-        # transition at SS against 70 to 140 ps at the near ones, and flat
-        # hold at FF failed inside those two tiles (run signoff_06)
-        set columns [dict create]
         foreach iterm [dict get $sinks tiles_$side] {
-            dict lappend columns [lindex [[$iterm getInst] getLocation] 0] $iterm
-        }
-        set column 0
-        foreach x [lsort -integer [dict keys $columns]] {
-            set column_driver [new_buffer clk_tile_${side}_column_$column BUFx16f_ASAP7_75t_L \
-                $edge_x [expr {$channel_y + (2 * $column - 1) * 0.54 * $dbu}]]
-            set column_net [new_net clk_tiles_${side}_column_$column]
-            [buffer_pin $column_driver in] connect $tile_net
-            [buffer_pin $column_driver out] connect $column_net
-            foreach iterm [dict get $columns $x] {
-                $iterm connect $column_net
-            }
-            incr column
+            $iterm connect $tile_net
         }
         dict set chains tiles_$side [list [buffer_pin $tile_driver in] 0 [dict get $branch_x $side] [expr {$channel_y + 2 * $dbu}]]
     }
