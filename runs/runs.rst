@@ -164,3 +164,4 @@ with ``--record``.
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``ff493fc``: 14 passed, 0 failed, in 419 s, beside a
 detailed routing trial on other cores.
+It passed again at commit ``2a63bb8``: 14 passed, 0 failed, in 385 s.
