@@ -4,7 +4,9 @@
 # ============================================================================
 
 # Builds both levels from the checkout, runs signoff on the tile and then on
-# the top (whose levels check reads the tile's run), and then the project's
+# the top (whose levels check reads the tile's run), each with --record so
+# that runs/signoff.csv holds the figures of the databases that this run
+# built (commit it with the run's record), and then the project's
 # own checks on the final databases. Every step is logged under
 # build/signoff_run, and the summary counts the steps.
 
@@ -41,8 +43,8 @@ step bumps make check-bumps
 # Sign-off, tile first
 # ----------------------------------------------------------------------------
 
-step signoff_tile taskset -c $CPUS signoff run signoff/ddc_tile.toml -j $CORES
-step signoff_top  taskset -c $CPUS signoff run signoff/ddc_top.toml -j $CORES
+step signoff_tile taskset -c $CPUS signoff run signoff/ddc_tile.toml -j $CORES --record
+step signoff_top  taskset -c $CPUS signoff run signoff/ddc_top.toml -j $CORES --record
 
 # ----------------------------------------------------------------------------
 # Own checks
