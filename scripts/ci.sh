@@ -59,6 +59,7 @@ flow_group() {
     step top_early           taskset -c 0-7 signoff run signoff/ddc_top.toml --early build/ddc_top/synth.v --out $out/top_early
     step top_floorplan_check openroad -python -exit scripts/check_floorplan.py ddc_top $TOP_PLANNED --floorplan
     step top_floorplan_bad   bash scripts/check_floorplan_bad.sh ddc_top $TOP_PLANNED $out/bad_top_floorplan --floorplan
+    step tile_limits_bad     bash scripts/tile_limits_bad.sh build/ddc_tile/ddc_tile_slow.lib $out/tile_limits_bad
 }
 
 function_group &

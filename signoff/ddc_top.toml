@@ -18,7 +18,9 @@ model = ["sim/fakeram_256x64.sv"]
 name = "ddc_tile"
 lef = "build/ddc_tile/ddc_tile.lef"
 gds = "build/ddc_tile/final.gds"
-lib = { slow = "build/ddc_tile/ddc_tile_slow.lib", typical = "build/ddc_tile/ddc_tile_typical.lib", fast = "build/ddc_tile/ddc_tile_fast.lib" }
+# The tile's views with the input transition limit that its timing model
+# leaves out (make tile-limits, scripts/tile_limits.py)
+lib = { slow = "build/ddc_tile/ddc_tile_slow_limited.lib", typical = "build/ddc_tile/ddc_tile_typical_limited.lib", fast = "build/ddc_tile/ddc_tile_fast_limited.lib" }
 
 # Static IR drop is measured from the bumps that scripts/bump_sources.py
 # writes beside this file

@@ -61,7 +61,7 @@ export TOP_RTL
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(PROJECT)/flow/ddc_top/config.mk
 
 .PHONY: synth floorplan place tile-synth tile-floorplan tile-place top-synth top-floorplan top-place \
-        tile-abstract ci-place tile-cts tile-route tile-gds top-cts top-global-route top-route top-gds top-abstract route
+        tile-abstract tile-limits ci-place tile-cts tile-route tile-gds top-cts top-global-route top-route top-gds top-abstract route
 
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
@@ -121,6 +121,16 @@ tile-abstract: $(if $(filter final,$(TILE_VIEW)),tile-route,tile-place)
 	     FLOW_CORNERS=fast $(OPENROAD) $(ABSTRACT_TCL)" \
 	    -- $(ABSTRACT_TCL) $(COMMON_TCL) $(PROJECT)/flow/ddc_tile/ddc_tile.sdc
 
+# The tile's views as sign-off and the top's sign-off read them, with the
+# input transition limit that the timing model leaves out (scripts/tile_limits.py).
+# They are copies of the stage's views, made again each time, so the top's
+# stage keys follow the timing model alone.
+tile-limits: tile-abstract
+	@for corner in slow typical fast; do \
+	    python3 $(PROJECT)/scripts/tile_limits.py $(BUILD)/ddc_tile/ddc_tile_$$corner.lib \
+	        $(BUILD)/ddc_tile/ddc_tile_$${corner}_limited.lib || exit 1; \
+	done
+
 top-abstract: top-gds
 	@LEVEL=ddc_top PREVIOUS=final $(STAGE) ddc_top abstract final \
 	    "FLOW_CORNERS=slow $(OPENROAD) $(ABSTRACT_TCL) && \
@@ -136,12 +146,15 @@ top-abstract: top-gds
 VIEWS := $(BUILD)/views
 
 .PHONY: views
-views: tile-gds tile-abstract top-abstract
+views: tile-gds tile-abstract tile-limits top-abstract
 	@for level in ddc_tile ddc_top; do \
 	    mkdir -p $(VIEWS)/$$level && \
 	    cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/$$level.lef \
-	       $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_typical.lib \
-	       $(BUILD)/$$level/$${level}_fast.lib $(BUILD)/$$level/final.v $(VIEWS)/$$level/ || exit 1; \
+	       $(BUILD)/$$level/final.v $(VIEWS)/$$level/ || exit 1; \
+	    for corner in slow typical fast; do \
+	        python3 $(PROJECT)/scripts/tile_limits.py $(BUILD)/$$level/$${level}_$$corner.lib \
+	            $(VIEWS)/$$level/$${level}_$$corner.lib || exit 1; \
+	    done; \
 	    for corner in SS TT FF; do \
 	        cp $(BUILD)/$$level/final.spef $(VIEWS)/$$level/$${level}_$$corner.spef || exit 1; \
 	    done; \
@@ -176,7 +189,7 @@ top-synth:
 	     cp $(BUILD)/ddc_top/orfs/reports/asap7/ddc_top/base/synth_stat.txt $(BUILD)/ddc_top/synth_stat.txt" \
 	    -- $(TOP_SYNTH_INPUTS)
 
-top-floorplan: top-synth tile-abstract
+top-floorplan: top-synth tile-abstract tile-limits
 	@$(call run_stage,ddc_top,floorplan,synth,$(BUILD)/ddc_tile/abstract.key)
 	@$(call run_stage,ddc_top,scan,floorplan)
 	@$(call run_stage,ddc_top,taps,scan)
@@ -225,4 +238,4 @@ top-gds: top-route tile-gds
 	    "$(OPENROAD) $(PROJECT)/flow/common/report.tcl" \
 	    -- $(PROJECT)/flow/common/report.tcl $(COMMON_TCL) $(PROJECT)/flow/ddc_top/ddc_top.sdc
 
-route: tile-gds top-gds
+route: tile-gds tile-limits top-gds
