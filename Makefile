@@ -86,6 +86,21 @@ clock-report:
 flat-timing:
 	CPUS=$(CPUS) NUM_CORES=$(NUM_CORES) bash scripts/flat_timing.sh
 
+# The top's Liberty views against flat timing of its routed database at each
+# corner, for a few port paths (integration notes, section 11.3)
+.PHONY: lib-vs-flat
+LIB_VS_FLAT := build/lib_vs_flat
+lib-vs-flat:
+	mkdir -p $(LIB_VS_FLAT)
+	for corner in slow typical fast; do \
+	    LEVEL=ddc_top PREVIOUS=final SDC_MODE=abstract FLOW_CORNERS=$$corner \
+	    LVF_INPUTS='db_data[0] cap_data[0]' LVF_OUTPUTS='defect_data[0] apb_prdata[0]' LVF_LOAD=11.52 \
+	        taskset -c $(CPUS) openroad -exit -no_init scripts/lib_vs_flat.tcl > $(LIB_VS_FLAT)/$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(LIB_VS_FLAT)/slow.log $(LIB_VS_FLAT)/typical.log $(LIB_VS_FLAT)/fast.log > $(LIB_VS_FLAT)/flat.txt
+	python3 scripts/lib_vs_flat.py ddc_top $(LIB_VS_FLAT)/flat.txt build/ddc_top 11.52 > $(LIB_VS_FLAT)/table.rst
+	cat $(LIB_VS_FLAT)/table.rst
+
 .PHONY: stage-slack cloned-registers cell-breakdown pictures
 
 # Per-stage setup slack of the tile, the hand-off's per-stage slack report
