@@ -402,3 +402,21 @@ check that ran and missed is marked as open. The findings are listed below.
      - sign-off electrical check of run ``signoff_06``: neither net's loads
        are among the pins over the limit; the far buffers' inputs, at the
        end of a 250 um crossing, are (item ``ddc_top:electrical``, open)
+   * - C11
+     - The tile's timing model (``write_timing_model``) gives its inputs no
+       transition limit, so the top's sign-off judged no slew at the tile
+       pins, though each drives the tile's own cells (320 ps). Read with the
+       limit, 297 of the 1,152 tile inputs of run ``signoff_06`` were over
+       it at SS, up to 593.4 ps: settings and coefficients that one BUFx16f
+       in the west strip drives to all eight tiles, and column data to the
+       far tile columns, over 220 to 320 um beside other buses.
+     - high
+     - The top's sign-off and the hand-off views read copies of the views
+       in which every input but the clock carries 320 ps
+       (``scripts/tile_limits.py``). The wires are not fixed: no cell may
+       stand over the tiles or in the channels, so they need a repeater for
+       these inputs inside each tile, or register copies nearer the far
+       tile columns, in the plan.
+     - sign-off electrical check of run ``signoff_07``, which fails on 314
+       tile inputs at SS (item ``ddc_top:electrical``, open);
+       ``scripts/tile_limits_bad.sh`` in ``make ci``

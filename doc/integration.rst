@@ -16,15 +16,16 @@ The function, ports and registers are given in the Ulladulla-DDC
 Specification and the Ulladulla-DDC Interface. This document gives what the
 chip needs to place, supply, clock, reset, test and time the block.
 
-The block is not signed off. Run ``signoff_06`` (``make signoff`` from a
-clean clone at the frozen outlines of section 2, with the stages up to the
-top's clock tree taken from a build of the same inputs) gave ``SIGNOFF
-PASS`` for the tile and ``SIGNOFF FAIL`` for the top, whose open items are
-listed in section 13: the top routed to the end with no violation and
-passes DRC, LVS, static IR drop, and setup and hold in both modes at every
-corner, and misses the slew limit at 15 pins. Runs ``signoff_04`` and
-``signoff_05`` are the two clean runs before it. Every measured figure
-below names the run that made it.
+The block is not signed off. Release 1.0 rests on run ``signoff_07``
+(``make signoff`` from a clean clone at the frozen outlines of section 2,
+with the stages up to the top's clock tree taken from a build of the same
+inputs), which gave ``SIGNOFF PASS`` for the tile and ``SIGNOFF OPEN`` for
+the top, whose open items are listed in section 13: the top routed to the
+end with no violation and passes DRC, LVS, static IR drop, and setup and
+hold in both modes at every corner, and misses the slew limit at 328 pins
+at SS, 314 of them tile inputs (section 3.2). Runs ``signoff_04`` to
+``signoff_06`` are the clean runs before it. Every measured figure below
+names the run that made it.
 Figures that name run ``signoff_02`` were measured on the outlines in use
 before the RTL freeze (top 341.928 x 227.340 um, tile 54.216 x 106.380 um)
 and have not been measured again at the frozen outlines.
@@ -96,6 +97,15 @@ All 160 signal pins of the tile are on M3 at its north edge, which faces the
 channel between the tile rows, at least 0.144 um apart. Inside the top the
 north row is mirrored (MX), so its pins face south. The supply pins are the
 tile's M5 straps.
+
+The tile was closed with a BUFx4 driving each input (its SDC), and its
+inputs drive its own cells, whose library limit is 320 ps. Inside the top
+the settings and coefficients reach all eight tiles from one BUFx16f in
+the west strip, and the far columns' column data come from the west strip
+too, so 314 tile inputs see 320 to 552 ps at SS (run ``signoff_07``; none
+in tiles 0 and 4). The tile's hand-off Liberty views carry the 320 ps
+limit on every input but the clock (``scripts/tile_limits.py``); the
+timing model that the flow writes has none.
 
 3.3 Routing and Supply Layers
 -----------------------------
@@ -172,7 +182,7 @@ The specification's limit of 2.5% static drop on each rail is shared between
 the levels as shown below (Ulladulla-DDC Specification, section 7.4). Both
 levels are analysed with ideal supplies, the top at the bump feed points of
 section 5.1 and each tile at its own M5 supply pins, and the SRAMs are given
-2 mW each. The top's figures come from sign-off in run ``signoff_06``, with
+2 mW each. The top's figures come from sign-off in run ``signoff_07``, with
 M7 straps 2.7 um apart over each SRAM (2.13% on VSS without them, run
 ``signoff_04``), and the tile's from run ``signoff_02``.
 
@@ -180,19 +190,20 @@ M7 straps 2.7 um apart over each SRAM (2.13% on VSS without them, run
 Level    Share     VDD measured   VSS measured   Worst point
 =======  ========  =============  =============  ==================================
 tile     0.75%     0.144%         0.121%         clock buffer of stage 5
-top      1.75%     1.482%         1.471%         SRAMs
-sum      2.50%     1.626%         1.592%
+top      1.75%     1.482%         1.466%         SRAMs
+sum      2.50%     1.626%         1.587%
 =======  ========  =============  =============  ==================================
 
 The two shares take up the whole 2.5%, so no part of the block's limit is
 left to the chip. The drop in the chip's package, bumps and any grid above
 M9 is outside the block's analysis and must be held by the chip's own budget.
-The 0.87% that the block did not use (runs ``signoff_06`` and
+The 0.87% that the block did not use (runs ``signoff_07`` and
 ``signoff_02``) is a margin of those runs, not a share that the chip can
 claim.
 
-Sign-off's power of the top on the workload run at TT is 127.9 mW, and that
-of one tile 5.94 mW (run ``signoff_02``). Both the top's power and its IR
+Sign-off's power of the top on the workload run at TT is 128.8 mW, which
+counts each tile at the 5.98 mW of the tile's own sign-off (run
+``signoff_07``). Both the top's power and its IR
 drop are estimates, because the SRAM power is the stated 2 mW per macro.
 
 6 Clocks
@@ -214,17 +225,17 @@ handshake, whose held bits are bounded to one compute period with hold
 removed. The clock insertion delays of the routed top, from the clock pin to
 the sinks, are given below (``make clock-report``, and the mean that the
 port budgets count from as sign-off's clocks check reads it, run
-``signoff_06``). The Liberty views carry the same trees as clock tree path
+``signoff_07``). The Liberty views carry the same trees as clock tree path
 arcs.
 
 =======  ============================  ==========  ==========  ==========
 Clock    Sinks                         SS ps       TT ps       FF ps
 =======  ============================  ==========  ==========  ==========
-clk      registers, mean               466.0       356.9       295.4
-clk      registers, latest             501.9       373.2       310.4
-clk      mean for the port budgets     456.2       350.2       290.3
-clk      tile clock pins, mean         243.6       200.4       177.6
-pclk     registers, mean               133.0       94.9        74.2
+clk      registers, mean               466.9       358.1       296.6
+clk      registers, latest             500.3       376.0       313.6
+clk      mean for the port budgets     457.2       351.3       291.5
+clk      tile clock pins, mean         244.8       201.6       178.7
+pclk     registers, mean               132.8       94.8        74.2
 =======  ============================  ==========  ==========  ==========
 
 7 Ports
@@ -391,8 +402,11 @@ SDC           ``LEVEL.sdc``                    constraints of both modes (sectio
 ============  ===============================  ==============================================================
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
-of its own, with only that corner's libraries loaded, because a session with
-several corners loaded gives every view the slow clock-to-output. The
+of its own, and ``make views`` then gives every input but the clocks a
+``max_transition`` of 320 ps, the cells' limit, which the model leaves out
+(``scripts/tile_limits.py``). Each session loads only its corner's
+libraries, because a session with several corners loaded gives every view
+the slow clock-to-output. The
 sessions read the routed SPEF and the SDC in ``abstract`` mode, which is
 ``func`` without the input driving cell, since the model would otherwise
 count that driver into every arc. The Liberty views therefore model
@@ -413,26 +427,44 @@ the block's own routed database.
 11.3 Liberty Against Flat Timing
 --------------------------------
 
-The table below compares a few port paths timed through the top's Liberty
-view with the same paths timed flat on the netlist and SPEF, at each corner.
-It is filled by the release run and is not yet measured.
+The table below compares a few port paths of the top through its Liberty
+view with the same paths timed flat on the view's own routed database and
+SPEF, at each corner (``make lib-vs-flat``, run ``signoff_07``). Flat, each
+input has an input delay of 0 and each output an output delay of 0 and a
+load of 11.52 fF, a table index of the view, with the clock uncertainty set
+to 0, which a view does not hold; a setup or hold figure is the
+constraint that the view states against ``clk`` or ``pclk`` at the pin, and
+a clock-to-output figure the time from the clock pin to the port. A
+negative difference means that the view is easier than flat timing.
 
-=============================================  ===============  ========  ============  ============  =============
-Path                                           Check            Corner    Liberty ps    Flat ps       Difference ps
-=============================================  ===============  ========  ============  ============  =============
-``db_data[0]`` to its input register           setup            SS        not measured  not measured  not measured
-``db_data[0]`` to its input register           setup            TT        not measured  not measured  not measured
-``db_data[0]`` to its input register           setup            FF        not measured  not measured  not measured
-``db_data[0]`` to its input register           hold             SS        not measured  not measured  not measured
-``db_data[0]`` to its input register           hold             TT        not measured  not measured  not measured
-``db_data[0]`` to its input register           hold             FF        not measured  not measured  not measured
-``defect_data[0]`` from its output register    clock to output  SS        not measured  not measured  not measured
-``defect_data[0]`` from its output register    clock to output  TT        not measured  not measured  not measured
-``defect_data[0]`` from its output register    clock to output  FF        not measured  not measured  not measured
-``apb_prdata[0]`` from its output register     clock to output  SS        not measured  not measured  not measured
-``apb_prdata[0]`` from its output register     clock to output  TT        not measured  not measured  not measured
-``apb_prdata[0]`` from its output register     clock to output  FF        not measured  not measured  not measured
-=============================================  ===============  ========  ============  ============  =============
+==============================  ================  =======  ===========  ===========  ==============
+Port                            Check             Corner   Liberty ps   Flat ps      Difference ps 
+==============================  ================  =======  ===========  ===========  ==============
+``db_data[0]``                  setup             SS       -215.7       -182.7       -33.0         
+``db_data[0]``                  hold              SS       256.1        289.5        -33.4         
+``cap_data[0]``                 setup             SS       -228.0       -194.3       -33.7         
+``cap_data[0]``                 hold              SS       271.3        304.6        -33.3         
+``defect_data[0]``              clock to output   SS       633.0        668.2        -35.2         
+``apb_prdata[0]``               clock to output   SS       272.2        285.7        -13.5         
+``db_data[0]``                  setup             TT       -184.6       -160.8       -23.8         
+``db_data[0]``                  hold              TT       213.9        238.1        -24.2         
+``cap_data[0]``                 setup             TT       -195.0       -170.7       -24.4         
+``cap_data[0]``                 hold              TT       225.2        249.9        -24.7         
+``defect_data[0]``              clock to output   TT       474.7        501.2        -26.5         
+``apb_prdata[0]``               clock to output   TT       188.2        197.5        -9.3          
+``db_data[0]``                  setup             FF       -160.8       -142.2       -18.6         
+``db_data[0]``                  hold              FF       186.3        205.2        -19.0         
+``cap_data[0]``                 setup             FF       -170.9       -151.9       -19.0         
+``cap_data[0]``                 hold              FF       196.2        215.6        -19.4         
+``defect_data[0]``              clock to output   FF       384.5        406.1        -21.6         
+``apb_prdata[0]``               clock to output   FF       141.3        148.3        -7.0          
+==============================  ================  =======  ===========  ===========  ==============
+
+Every view is easier than flat timing by 3 to 5% of the path (7 to 35 ps):
+the views hold no on-chip variation derate, and the flat figures carry the
+specification's 5% (``set_timing_derate`` 0.95 and 1.05 on cells and nets).
+The chip's constraints should derate the block's arcs as its own cells, as
+the top does for the tile's views.
 
 One comparison at the tile's boundary exists. In run ``signoff_02`` the hold
 of the east tiles' ``pred_data`` outputs (``u_tile_3``, ``u_tile_7``) into
@@ -443,11 +475,12 @@ measured ratio, and in run ``signoff_04`` the view is the pessimistic one:
 ``u_tile_0/pred_data[4]`` into ``first_data[4]`` read -7.4 ps at SS in
 sign-off and +9.7 ps flat (``u_tile_4/pred_data[48]``: +13.3 ps flat).
 Flat timing of that run fails inside the tiles instead, on scan-in paths
-(``signoff/pending``, item ``flat_timing``). In run ``signoff_06``, with
-the tiles' clock pins at 70 to 212 ps of transition, flat timing passes
+(``signoff/pending``, item ``flat_timing``). In run ``signoff_07``, with
+the tiles' clock pins at 70 to 220 ps of transition, flat timing passes
 setup at every corner and hold at SS and TT, and misses hold at FF by up
-to 7.5 ps at 25 scan inputs inside the tiles, 21 of them in tiles 1 and
-5, the two whose clock pins see the slowest edges (208 and 212 ps at SS).
+to 7.5 ps (TNS -50.3 ps) at 24 scan inputs inside the tiles, 21 of them
+in tiles 1 and 5, the two whose clock pins see the slowest edges (220 and
+217 ps at SS).
 
 12 Estimates
 ============
@@ -475,16 +508,22 @@ figure. The full list is kept in ``signoff/pending``.
 =================  ===================================================================  ====================
 Item               Figure                                                               Run
 =================  ===================================================================  ====================
-``top_slew``       15 pins over the 320 ps slew limit at SS (10 at TT and FF), worst    ``signoff_06``
-                   444.6 ps, at the ends of nets of about 250 um over the tiles and
-                   on four nets of about 100 um driven by an INVx1 (16 pins,
-                   476.6 ps in run ``signoff_05``)
-``tile clocks``    the tiles' clock pins see 70 to 212 ps of transition at SS (427 to   ``signoff_06``
-                   470 ps in runs ``signoff_04`` and ``signoff_05``)
-``flat_timing``    hold -7.5 ps at FF at 25 scan inputs inside the tiles, section 11    ``signoff_06``
+tile inputs        314 tile inputs over the 320 ps slew limit at SS, worst 551.7 ps     ``signoff_07``
+                   (``u_tile_7/cfg_gain[9]``): settings, coefficients and far column
+                   data driven from the west strip to the far tiles (section 3.2)
+``top_slew``       14 other pins over the limit at SS, worst 444.3 ps, at the ends of   ``signoff_07``
+                   nets of about 250 um over the tiles and on four nets of about
+                   100 um driven by an INVx1 (15 pins, 444.6 ps in run ``signoff_06``)
+``tile clocks``    the tiles' clock pins see 70 to 220 ps of transition at SS (427 to   ``signoff_07``
+                   470 ps in runs ``signoff_04`` and ``signoff_05``), arrivals 239 to
+                   282 ps
+``flat_timing``    hold -7.5 ps at FF at 24 scan inputs inside the tiles, section 11.3  ``signoff_07``
+top hold           +0.7 ps at FF, ``scan_in[21]`` to ``u_tile_5/scan_in[1]``; the       ``signoff_07``
+                   chip's ``scan_in`` paths should keep that margin
 ``top_route``      the top's ECO stage is off: the router crashed in it after a         ``signoff_04``
                    resize, and its plain route counted over 500,000 violations in
                    its first pass on the routed top
+views              the Liberty views hold no on-chip variation derate (section 11.3)    ``signoff_07``
 LEF keep-out       the top's LEF obstructs M1 to M4 over the keep-out too, so the       ``signoff_02``
                    monitor site does not show as free
 SDC                the SDC needs the sign-off installation's ``sdc.tcl``                none

@@ -773,11 +773,22 @@ it, which the edge registers avoid.
 Measured on the routed top (run ``signoff_02``, record ``top_trials_05``),
 before the crossings, nets from strip to strip span up to 391 um, and the
 extracted wires on M6 and M7 have 12.6 ohm/um and 0.11 to 0.25 fF/um, the
-upper figure where other buses run on the next tracks. The delay fits, but the
-slew at the far end does not: 105 to 106 pins of such nets, from 203 um up,
-exceed the library's 320 ps at SS. No routed run has been made with the
-crossings yet, so this is still open (``signoff/pending``, item
-``top_slew``).
+upper figure where other buses run on the next tracks.
+
+With the crossings (run ``signoff_07``), the 154 crossing nets read
+0.13 fF/um of their span on average, and the six whose capture registers
+miss the limit (321 to 444 ps at SS) 0.18 to 0.24 fF/um, most of it to the
+nets on the two neighbouring tracks; sign-off's extraction reads every
+width at the minimum width's resistance (about 3.3 kohm for 252 um). The
+estimate above of about 200 ps at the far end therefore holds only for
+crossings without close neighbours. The nets from one strip to the tile
+pins are worse, as a settings or coefficient bit runs from one BUFx16f to
+the pins of all eight tiles in the channel, and a column's data from the
+west strip to the far tile columns: 314 tile inputs read 320 to 552 ps at
+SS. These miss the slew limit, and the plan has no remedy for them yet
+(``signoff/pending``, item ``ddc_top:electrical``): no cell may stand over
+the tiles or in the channels, so a remedy is a repeater for these inputs
+inside each tile, or register copies nearer the far tile columns.
 
 8.3 Port Budgets
 ----------------

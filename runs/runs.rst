@@ -49,6 +49,8 @@ signoff_04      ddc_top   sign-off     +7.6         0           -13.1     0     
 signoff_05      ddc_top   sign-off     -71.2        -185.1      -14.0     0        5,848.2
 signoff_06      ddc_tile  sign-off     +315.5       0           +3.8      0        2,966.7
 signoff_06      ddc_top   sign-off     +49.8        0           +6.1      0        5,737.9
+signoff_07      ddc_tile  sign-off     +315.5       0           +3.8      0        2,966.7
+signoff_07      ddc_top   sign-off     +43.5        0           +0.7      0        5,738.3
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -160,6 +162,16 @@ was stopped in detailed routing; both are in its record, with a routed
 trial of the same global-route database. The top's figures in
 ``runs/signoff.csv`` are those of a second sign-off run of its database
 with ``--record``.
+
+``signoff_07`` is ``make signoff`` in a clean clone at commit ``2aad027``
+(the far buffer of the east reset tree; both sign-off runs write the record
+file), pulled to ``4698709`` before the top's sign-off (the top's sign-off
+reads the tile's views with a transition limit on every input) and to
+``5e5a7c7`` before the own checks, with the stages up to the top's clock
+tree taken from ``signoff_06``'s build by content key. Release 1.0 rests
+on it. Setup and hold pass at the top in both modes at every corner; slew
+misses at 328 pins at SS, 314 of them tile inputs, judged for the first
+time. ``runs/signoff.csv`` holds its figures.
 
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``ff493fc``: 14 passed, 0 failed, in 419 s, beside a
