@@ -51,6 +51,7 @@ signoff_06      ddc_tile  sign-off     +315.5       0           +3.8      0     
 signoff_06      ddc_top   sign-off     +49.8        0           +6.1      0        5,737.9
 signoff_07      ddc_tile  sign-off     +315.5       0           +3.8      0        2,966.7
 signoff_07      ddc_top   sign-off     +43.5        0           +0.7      0        5,738.3
+top_trials_06   ddc_top   global rt.   +82.2        0           +15.0     n/a      n/a
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -172,6 +173,13 @@ tree taken from ``signoff_06``'s build by content key. Release 1.0 rests
 on it. Setup and hold pass at the top in both modes at every corner; slew
 misses at 328 pins at SS, 314 of them tile inputs, judged for the first
 time. ``runs/signoff.csv`` holds its figures.
+
+``top_trials_06`` holds estimates on ``signoff_06``'s sign-off parasitics
+(tile inputs with limits, spacing, inverter size), a detailed routing
+trial with twice the spacing on M6 for the long nets, stopped in its
+second pass, and the top's global routing with the INVx1 drivers of 70 um
+or more made INVx3, whose figures the table gives (global-route
+parasitics after repair).
 
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``ff493fc``: 14 passed, 0 failed, in 419 s, beside a

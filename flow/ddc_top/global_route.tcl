@@ -116,6 +116,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # ones, in the strip, and no weak buffer comes to drive a long net again.
 buffer_weak_long_drivers
 split_far_loads
+upsize_weak_inverters
 settle_and_legalise
 if {[sta::worst_slack_cmd min] < 0.0} {
     set closed {}

@@ -271,6 +271,55 @@ proc split_far_loads {} {
     puts "Long nets: $added groups of far loads given a buffer of their own"
 }
 
+# Inverters of the smallest size that drive 70 um or more take the size of
+# three. In run signoff_06 sign-off read 351 to 407 ps at SS at the ends of
+# three tile inputs of 97 to 111 um (col_data[232], [233] and [79], which
+# are untouchable nets, so repair leaves their INVx1 drivers in u_feeder
+# alone) and 326 ps on captured[53] (92 um) in the east strip. On that
+# database, with its sign-off parasitics, an INVx3 in their place read 157
+# to 167 ps at SS, and hold at FF at those tile inputs fell from 86 to 93 ps
+# to 58 to 65 ps. Of the 42 INVx1 that drive 70 um or more there, 12 read
+# over 250 ps. At global routing of run signoff_07's tree database, the 42
+# made INVx3 left setup and hold after the repair as they were (+82.2 and
+# +15.0 ps) and took the estimate's slew misses from 84 to 81 (trial record
+# top_trials_06).
+proc upsize_weak_inverters {{threshold 70.0}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set resized 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] < $threshold * $dbu} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^INVx1_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] - flavour]} {
+                continue
+            }
+            if {[$inst isDoNotTouch]} {
+                puts "Weak inverters: [$inst getName] is untouchable and stays an INVx1"
+                continue
+            }
+            set master [$db findMaster INVx3_$flavour]
+            if {$master eq "NULL"} {
+                error "Weak inverters: no INVx3_$flavour"
+            }
+            $inst swapMaster $master
+            incr resized
+        }
+    }
+    puts "Weak inverters: $resized INVx1 that drive $threshold um or more made INVx3"
+    return $resized
+}
+
 proc lift_long_nets {folder {nets {}}} {
     set block [ord::get_db_block]
     if {[llength $nets] == 0} {
