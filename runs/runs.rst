@@ -185,3 +185,5 @@ parasitics after repair).
 ``.ci/run`` at commit ``ff493fc``: 14 passed, 0 failed, in 419 s, beside a
 detailed routing trial on other cores.
 It passed again at commit ``2a63bb8``: 14 passed, 0 failed, in 385 s.
+At the release commit ``5f04527`` (tag ``v1.0``), with the step
+``tile_limits_bad`` added: 15 passed, 0 failed, in 396 s.
