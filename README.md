@@ -116,7 +116,9 @@ and `LEVEL_fast.lib` (with the 320 ps input transition limit, from
 and `LEVEL_shift.sdc`. The hand-off reports of the release run are
 `runs/signoff_07_stage_slack.txt` and
 `runs/signoff_07_cloned_registers.txt`. The integration notes
-(`doc/integration.rst`) are written for this release.
+(`doc/integration.rst`) are written for this release. `make ci` passed
+through `.ci/run` at the release commit from a fresh clone with an empty
+`HOME`: 15 passed, 0 failed, in 396 s (`runs/runs.rst`).
 
 ## Tools
 
