@@ -78,5 +78,23 @@ long nets routed on M5 to M7      536             537
 stage time                        975 s           871 s
 ================================  ==============  ==============
 
-The change is kept in the flow from the commit after the release; no run
-from a clean checkout has used it yet.
+That global-route database was then detailed-routed at 7 threads (markers
+9,755, 1,106, 691, 10, 0) and judged by sign-off with ``--only
+slack,electrical``:
+
+=======================================  ==============  ==============
+Figure                                   ``signoff_07``  with INVx3
+=======================================  ==============  ==============
+setup at SS, ps                          +43.5           +46.8
+hold at FF, ps                           +0.7            +4.0
+slew, pins over at SS                    328             311
+of them tile inputs                      314             306
+others                                   14              5
+=======================================  ==============  ==============
+
+The three INVx1 tile inputs of ``u_feeder``, ``captured[53]``, the tile
+output's capture register and the port buffer of ``scan_out[5]`` are no
+longer over; the five left are three crossings (320.8 to 352.6 ps) and
+the two far buffers (322.8 and 373.8 ps). The change is kept in the flow
+from the commit after the release; no run from a clean checkout has used
+it yet.
