@@ -416,7 +416,8 @@ check that ran and missed is marked as open. The findings are listed below.
        (``scripts/tile_limits.py``). The wires are not fixed: no cell may
        stand over the tiles or in the channels, so they need a repeater for
        these inputs inside each tile, or register copies nearer the far
-       tile columns, in the plan.
+       tile columns, in the plan. A buffer at the far strip for each net's
+       far tile loads was tried and not kept (record ``top_trials_06``).
      - sign-off electrical check of run ``signoff_07``, which fails on 314
        tile inputs at SS (item ``ddc_top:electrical``, open);
        ``scripts/tile_limits_bad.sh`` in ``make ci``

@@ -177,9 +177,11 @@ time. ``runs/signoff.csv`` holds its figures.
 ``top_trials_06`` holds estimates on ``signoff_06``'s sign-off parasitics
 (tile inputs with limits, spacing, inverter size), a detailed routing
 trial with twice the spacing on M6 for the long nets, stopped in its
-second pass, and the top's global routing with the INVx1 drivers of 70 um
+second pass, the top's global routing with the INVx1 drivers of 70 um
 or more made INVx3, whose figures the table gives (global-route
-parasitics after repair).
+parasitics after repair), its routed trial (311 slew pins at SS against
+328), and a routed trial of buffers at the far strip for the far tiles'
+loads (145 slew pins, but hold -11.3 ps at FF; not kept).
 
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``ff493fc``: 14 passed, 0 failed, in 419 s, beside a

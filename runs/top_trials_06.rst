@@ -98,3 +98,38 @@ longer over; the five left are three crossings (320.8 to 352.6 ps) and
 the two far buffers (322.8 and 373.8 ps). The change is kept in the flow
 from the commit after the release; no run from a clean checkout has used
 it yet.
+
+4. Far tile loads behind a buffer at the far strip (not kept)
+=============================================================
+
+A trial of ``split_far_tile_loads``: each long net from a strip that has
+tile loads in the far half of the tile array got a BUFx12f at the far
+strip's facing edge, level with its driver, for those loads, and, where
+the net had nearer loads too, a second BUFx12f beside its driver for the
+far loads alone, so that the net crossed the die with two pins. On the
+tree database of ``signoff_07``, with the INVx3 change of section 3, the
+global routing stage gave 262 nets such buffers (485 in all); after its
+closed hold round, setup read -51.9 ps and hold +1.0 ps on global-route
+parasitics (the new two-pin nets still on their M2 routes there), with no
+overflow and 562 long nets on M5 to M7. Detailed routing at 8 threads:
+markers 11,661, 1,245, 872, 19, 2, 2, 0. Sign-off with ``--only
+slack,electrical``:
+
+=======================================  ===============  ==============
+Figure                                   section 3 trial  this trial
+=======================================  ===============  ==============
+setup at SS, ps                          +46.8            +10.5
+hold at FF, ps                           +4.0             -11.3
+slew, pins over at SS                    311              145
+of them tile inputs                      306              4
+far buffers' inputs                      none             131
+others                                   5                10
+=======================================  ===============  ==============
+
+The tile inputs are relieved, but half of the new two-pin nets read over
+320 ps at their far buffer, up to 563.1 ps: the worst ran 254 um of M6 at
+y = 1.6 um, in the band between the die's south edge and the lower tile
+row, beside the other nets that the long nets' router put there, and
+seven crossings of ``u_cross_east_active_height`` went over too. Hold at
+FF failed at five tile scan inputs fed from ``scan_in`` ports (worst
+``scan_in[10]`` to ``u_tile_2/scan_in[2]``). The change was not kept.

@@ -120,6 +120,12 @@ and `LEVEL_shift.sdc`. The hand-off reports of the release run are
 through `.ci/run` at the release commit from a fresh clone with an empty
 `HOME`: 15 passed, 0 failed, in 396 s (`runs/runs.rst`).
 
+After the release, commit `5e17cd6` makes every INVx1 that drives 70 um or
+more an INVx3 at the top's global routing; in a routed trial (record
+`top_trials_06`) the top read 311 slew pins over at SS against 328, none
+of them the INVx1 nets, with setup +46.8 ps and hold +4.0 ps. No `make
+signoff` run has used it yet.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
