@@ -126,7 +126,7 @@ Pin                                                 ps        Net
 
 The east reset tree's six pins of ``signoff_06`` are gone (the far buffer
 of ``d8a9bb9``). Against ``signoff_06``'s 15 pins the same classes stand,
-with a crossing more and a tile output and a scan output new.
+with three crossings more (six against three) and a tile output and a scan output new.
 
 Two estimates on ``signoff_06``'s sign-off parasitics at SS, in a timing
 session as sign-off's (own probes, not routes): with the coupling
