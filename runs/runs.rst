@@ -189,3 +189,5 @@ detailed routing trial on other cores.
 It passed again at commit ``2a63bb8``: 14 passed, 0 failed, in 385 s.
 At the release commit ``5f04527`` (tag ``v1.0``), with the step
 ``tile_limits_bad`` added: 15 passed, 0 failed, in 396 s.
+It passed again at commit ``0e9f9e7``, after the INVx3 change: 15
+passed, 0 failed, in 383 s.
