@@ -76,10 +76,21 @@ Port                   Dir   Width  Meaning
 ``pred_valid``         out   1      prediction valid
 ``pred_swath_start``   out   1      with the prediction of the column that carried ``col_swath_start``
 ``pred_data``          out   12     intensity ``i``
+``*_thru``             out   94     feedthroughs: ``col_valid_thru``, ``col_row_start_thru``,
+                                    ``col_swath_start_thru``, ``coef_bank_thru``, ``coef_word_thru``,
+                                    ``coef_data_thru``, ``cfg_gain_thru`` and ``cfg_flare_thru``
+                                    equal the input of the same name in every cycle, unregistered
 ``scan_enable``        in    1      scan shift
 ``scan_in``            in    4      chain inputs
 ``scan_out``           out   4      chain outputs
 =====================  ====  =====  ===================================================================
+
+The feedthroughs carry the inputs that every tile of a row shares (all the
+``col_*`` and ``coef_*`` inputs but ``col_data`` and ``coef_write``, and both
+``cfg_*``) to the next tile of the row, so that no top net runs along the row
+(Ulladulla-DDC Specification, section 8.2). Each is a buffered copy of its
+input with no register and no logic, in reset, in scan shift and in every mode
+alike, and the tile's own use of the input is unchanged by it.
 
 A column with ``col_valid`` high before edge E0 gives ``pred_valid`` high after
 edge E0+14. The top changes ``cfg_gain`` and ``cfg_flare`` in the cycle that it

@@ -649,8 +649,11 @@ top      M1 to M7         M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
 
 The nets between the strips and the tiles run on M6 and M7 over the tile rows
 from registers at the strips' facing edges, each through a strong buffer, and
-have no repeaters. M4 in the channel carries only nets under about 150 um
-(section 8.2).
+have no repeaters. The inputs that every tile of a row shares are the
+exception: the west strip drives them into the first tile of each row (tiles
+0 and 4), and every tile passes them on through its feedthroughs to the next
+tile of its row (section 8.2). M4 in the channel carries only nets under
+about 150 um.
 
 7.4 Power Grid and IR Drop
 --------------------------
@@ -782,13 +785,26 @@ nets on the two neighbouring tracks; sign-off's extraction reads every
 width at the minimum width's resistance (about 3.3 kohm for 252 um). The
 estimate above of about 200 ps at the far end therefore holds only for
 crossings without close neighbours. The nets from one strip to the tile
-pins are worse, as a settings or coefficient bit runs from one BUFx16f to
-the pins of all eight tiles in the channel, and a column's data from the
-west strip to the far tile columns: 314 tile inputs read 320 to 552 ps at
-SS. These miss the slew limit, and the plan has no remedy for them yet
-(``signoff/pending``, item ``ddc_top:electrical``): no cell may stand over
-the tiles or in the channels, so a remedy is a repeater for these inputs
-inside each tile, or register copies nearer the far tile columns.
+pins were worse, as a settings or coefficient bit ran from one BUFx16f to
+the pins of all eight tiles in the channel: 314 tile inputs read 320 to
+552 ps at SS in run ``signoff_07``, and no cell may stand over the tiles or
+in the channels to repeat them.
+
+The 94 inputs that every tile of a row shares (``col_valid``,
+``col_row_start``, ``col_swath_start``, ``coef_bank``, ``coef_word``,
+``coef_data``, ``cfg_gain`` and ``cfg_flare``) therefore pass through the
+tiles. Each tile buffers them to feedthrough outputs (Ulladulla-DDC
+Interface, section 1.2), whose pins stand at the east end of the tile's
+channel edge in the order and spacing of the inputs at its west end. The
+west strip drives each such bit into tiles 0 and 4, which face each other
+at the channel's west mouth, and each further tile of a row takes it from
+the tile before it, over one hop of about 30 um in the channel. No top net
+of these inputs then spans more than the channel's height and one hop, and
+the tiles stay identical, with the last tile's feedthroughs left open. The
+path from the launch register to the registers of tiles 3 and 7 is one
+stage with three feedthroughs in it, about 60 ps each at SS, against the
+780 ps of a stage. ``coef_write``, which has one bit for each tile, and
+``col_data`` keep their own nets from the west strip.
 
 8.3 Port Budgets
 ----------------
@@ -896,7 +912,11 @@ every cycle, valid or not and in reset, from a model of the stage registers
 and their clock gates as section 6.3 states them, so that a gate that opens
 when it should not, or stays closed in reset, changes an output that the
 bench checks. Its ``gating`` run holds resets long enough to carry every
-stage's register out to ``pred_data``. The project's own scripts cover flat
+stage's register out to ``pred_data``. Every feedthrough is compared with
+its input 1 ps after each change of either and after each clock edge, in
+reset, out of reset with ``col_valid`` low and in scan shift, with the shared
+inputs also changed inside the cycle, and every bit of them must have risen
+and fallen by the end of a run. The project's own scripts cover flat
 timing across both levels, the SLVT share, utilization, channel widths, stage
 balance, the scan shift simulation, a four-state reset simulation from random
 start states in which no control output is unknown after reset, and the

@@ -25,6 +25,16 @@ module ddc_tile #(
     output logic        pred_swath_start,
     output logic [11:0] pred_data,
 
+    // Feedthroughs of the row's shared inputs to the next tile of the row
+    output logic        col_valid_thru,
+    output logic        col_row_start_thru,
+    output logic        col_swath_start_thru,
+    output logic        coef_bank_thru,
+    output logic [1:0]  coef_word_thru,
+    output logic [63:0] coef_data_thru,
+    output logic [11:0] cfg_gain_thru,
+    output logic [11:0] cfg_flare_thru,
+
     input  logic        scan_enable,
     input  logic [3:0]  scan_in,
     output logic [3:0]  scan_out
@@ -86,6 +96,22 @@ module ddc_tile #(
 
     // Scan chains are stitched after synthesis
     assign scan_out = 4'b0000;
+
+    // ------------------------------------------------------------------------
+    // Feedthroughs
+    // ------------------------------------------------------------------------
+
+    // The inputs that every tile of a row shares leave again unregistered,
+    // so that the top wires each tile's copy from the tile before it in the
+    // row and no top net spans the row (specification, sections 7.3 and 8.2)
+    assign col_valid_thru       = col_valid;
+    assign col_row_start_thru   = col_row_start;
+    assign col_swath_start_thru = col_swath_start;
+    assign coef_bank_thru       = coef_bank;
+    assign coef_word_thru       = coef_word;
+    assign coef_data_thru       = coef_data;
+    assign cfg_gain_thru        = cfg_gain;
+    assign cfg_flare_thru       = cfg_flare;
 
     // ------------------------------------------------------------------------
     // Stage 0: boundary registers

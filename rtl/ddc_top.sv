@@ -409,172 +409,281 @@ module ddc_top (
     logic [7:0]  pred_swath_start;
     logic [95:0] pred_data;
 
+    // The shared inputs of a row reach its first tile (0 and 4, beside the
+    // west strip) from the feeder and the kernel fetch, and every further
+    // tile from the feedthroughs of the tile before it in the row, so that no
+    // top net runs along the row (specification, section 8.2). The last
+    // tile's feedthroughs are left open.
+    logic [7:0]        tile_col_valid;
+    logic [7:0]        tile_col_row_start;
+    logic [7:0]        tile_col_swath_start;
+    logic [7:0]        tile_coef_bank;
+    logic [7:0][1:0]   tile_coef_word;
+    logic [7:0][63:0]  tile_coef_data;
+    logic [7:0][11:0]  tile_cfg_gain;
+    logic [7:0][11:0]  tile_cfg_flare;
+
+    logic [7:0]        thru_col_valid;
+    logic [7:0]        thru_col_row_start;
+    logic [7:0]        thru_col_swath_start;
+    logic [7:0]        thru_coef_bank;
+    logic [7:0][1:0]   thru_coef_word;
+    logic [7:0][63:0]  thru_coef_data;
+    logic [7:0][11:0]  thru_cfg_gain;
+    logic [7:0][11:0]  thru_cfg_flare;
+
+    for (genvar tile = 0; tile < 8; tile++) begin : g_tile_feed
+        if (tile % 4 == 0) begin : g_first
+            assign tile_col_valid[tile]       = col_valid;
+            assign tile_col_row_start[tile]   = col_row_start;
+            assign tile_col_swath_start[tile] = col_swath_start;
+            assign tile_coef_bank[tile]       = coef_bank;
+            assign tile_coef_word[tile]       = coef_word;
+            assign tile_coef_data[tile]       = coef_data;
+            assign tile_cfg_gain[tile]        = cfg_gain;
+            assign tile_cfg_flare[tile]       = cfg_flare;
+        end else begin : g_next
+            assign tile_col_valid[tile]       = thru_col_valid[tile - 1];
+            assign tile_col_row_start[tile]   = thru_col_row_start[tile - 1];
+            assign tile_col_swath_start[tile] = thru_col_swath_start[tile - 1];
+            assign tile_coef_bank[tile]       = thru_coef_bank[tile - 1];
+            assign tile_coef_word[tile]       = thru_coef_word[tile - 1];
+            assign tile_coef_data[tile]       = thru_coef_data[tile - 1];
+            assign tile_cfg_gain[tile]        = thru_cfg_gain[tile - 1];
+            assign tile_cfg_flare[tile]       = thru_cfg_flare[tile - 1];
+        end
+    end
+
     ddc_tile u_tile_0 (
-        .clk              (clk),
-        .rst_n            (tile_rst_n[0]),
-        .col_valid        (col_valid),
-        .col_row_start    (col_row_start),
-        .col_swath_start  (col_swath_start),
-        .col_data         (col_data[39:0]),
-        .coef_write       (coef_write[0]),
-        .coef_bank        (coef_bank),
-        .coef_word        (coef_word),
-        .coef_data        (coef_data),
-        .cfg_gain         (cfg_gain),
-        .cfg_flare        (cfg_flare),
-        .pred_valid       (pred_valid[0]),
-        .pred_swath_start (pred_swath_start[0]),
-        .pred_data        (pred_data[11:0]),
-        .scan_enable      (scan_enable),
-        .scan_in          (scan_in[3:0]),
-        .scan_out         (scan_out[3:0])
+        .clk                  (clk),
+        .rst_n                (tile_rst_n[0]),
+        .col_valid            (tile_col_valid[0]),
+        .col_row_start        (tile_col_row_start[0]),
+        .col_swath_start      (tile_col_swath_start[0]),
+        .col_data             (col_data[39:0]),
+        .coef_write           (coef_write[0]),
+        .coef_bank            (tile_coef_bank[0]),
+        .coef_word            (tile_coef_word[0]),
+        .coef_data            (tile_coef_data[0]),
+        .cfg_gain             (tile_cfg_gain[0]),
+        .cfg_flare            (tile_cfg_flare[0]),
+        .pred_valid           (pred_valid[0]),
+        .pred_swath_start     (pred_swath_start[0]),
+        .pred_data            (pred_data[11:0]),
+        .col_valid_thru       (thru_col_valid[0]),
+        .col_row_start_thru   (thru_col_row_start[0]),
+        .col_swath_start_thru (thru_col_swath_start[0]),
+        .coef_bank_thru       (thru_coef_bank[0]),
+        .coef_word_thru       (thru_coef_word[0]),
+        .coef_data_thru       (thru_coef_data[0]),
+        .cfg_gain_thru        (thru_cfg_gain[0]),
+        .cfg_flare_thru       (thru_cfg_flare[0]),
+        .scan_enable          (scan_enable),
+        .scan_in              (scan_in[3:0]),
+        .scan_out             (scan_out[3:0])
     );
 
     ddc_tile u_tile_1 (
-        .clk              (clk),
-        .rst_n            (tile_rst_n[1]),
-        .col_valid        (col_valid),
-        .col_row_start    (col_row_start),
-        .col_swath_start  (col_swath_start),
-        .col_data         (col_data[79:40]),
-        .coef_write       (coef_write[1]),
-        .coef_bank        (coef_bank),
-        .coef_word        (coef_word),
-        .coef_data        (coef_data),
-        .cfg_gain         (cfg_gain),
-        .cfg_flare        (cfg_flare),
-        .pred_valid       (pred_valid[1]),
-        .pred_swath_start (pred_swath_start[1]),
-        .pred_data        (pred_data[23:12]),
-        .scan_enable      (scan_enable),
-        .scan_in          (scan_in[7:4]),
-        .scan_out         (scan_out[7:4])
+        .clk                  (clk),
+        .rst_n                (tile_rst_n[1]),
+        .col_valid            (tile_col_valid[1]),
+        .col_row_start        (tile_col_row_start[1]),
+        .col_swath_start      (tile_col_swath_start[1]),
+        .col_data             (col_data[79:40]),
+        .coef_write           (coef_write[1]),
+        .coef_bank            (tile_coef_bank[1]),
+        .coef_word            (tile_coef_word[1]),
+        .coef_data            (tile_coef_data[1]),
+        .cfg_gain             (tile_cfg_gain[1]),
+        .cfg_flare            (tile_cfg_flare[1]),
+        .pred_valid           (pred_valid[1]),
+        .pred_swath_start     (pred_swath_start[1]),
+        .pred_data            (pred_data[23:12]),
+        .col_valid_thru       (thru_col_valid[1]),
+        .col_row_start_thru   (thru_col_row_start[1]),
+        .col_swath_start_thru (thru_col_swath_start[1]),
+        .coef_bank_thru       (thru_coef_bank[1]),
+        .coef_word_thru       (thru_coef_word[1]),
+        .coef_data_thru       (thru_coef_data[1]),
+        .cfg_gain_thru        (thru_cfg_gain[1]),
+        .cfg_flare_thru       (thru_cfg_flare[1]),
+        .scan_enable          (scan_enable),
+        .scan_in              (scan_in[7:4]),
+        .scan_out             (scan_out[7:4])
     );
 
     ddc_tile u_tile_2 (
-        .clk              (clk),
-        .rst_n            (tile_rst_n[2]),
-        .col_valid        (col_valid),
-        .col_row_start    (col_row_start),
-        .col_swath_start  (col_swath_start),
-        .col_data         (col_data[119:80]),
-        .coef_write       (coef_write[2]),
-        .coef_bank        (coef_bank),
-        .coef_word        (coef_word),
-        .coef_data        (coef_data),
-        .cfg_gain         (cfg_gain),
-        .cfg_flare        (cfg_flare),
-        .pred_valid       (pred_valid[2]),
-        .pred_swath_start (pred_swath_start[2]),
-        .pred_data        (pred_data[35:24]),
-        .scan_enable      (scan_enable),
-        .scan_in          (scan_in[11:8]),
-        .scan_out         (scan_out[11:8])
+        .clk                  (clk),
+        .rst_n                (tile_rst_n[2]),
+        .col_valid            (tile_col_valid[2]),
+        .col_row_start        (tile_col_row_start[2]),
+        .col_swath_start      (tile_col_swath_start[2]),
+        .col_data             (col_data[119:80]),
+        .coef_write           (coef_write[2]),
+        .coef_bank            (tile_coef_bank[2]),
+        .coef_word            (tile_coef_word[2]),
+        .coef_data            (tile_coef_data[2]),
+        .cfg_gain             (tile_cfg_gain[2]),
+        .cfg_flare            (tile_cfg_flare[2]),
+        .pred_valid           (pred_valid[2]),
+        .pred_swath_start     (pred_swath_start[2]),
+        .pred_data            (pred_data[35:24]),
+        .col_valid_thru       (thru_col_valid[2]),
+        .col_row_start_thru   (thru_col_row_start[2]),
+        .col_swath_start_thru (thru_col_swath_start[2]),
+        .coef_bank_thru       (thru_coef_bank[2]),
+        .coef_word_thru       (thru_coef_word[2]),
+        .coef_data_thru       (thru_coef_data[2]),
+        .cfg_gain_thru        (thru_cfg_gain[2]),
+        .cfg_flare_thru       (thru_cfg_flare[2]),
+        .scan_enable          (scan_enable),
+        .scan_in              (scan_in[11:8]),
+        .scan_out             (scan_out[11:8])
     );
 
     ddc_tile u_tile_3 (
-        .clk              (clk),
-        .rst_n            (tile_rst_n[3]),
-        .col_valid        (col_valid),
-        .col_row_start    (col_row_start),
-        .col_swath_start  (col_swath_start),
-        .col_data         (col_data[159:120]),
-        .coef_write       (coef_write[3]),
-        .coef_bank        (coef_bank),
-        .coef_word        (coef_word),
-        .coef_data        (coef_data),
-        .cfg_gain         (cfg_gain),
-        .cfg_flare        (cfg_flare),
-        .pred_valid       (pred_valid[3]),
-        .pred_swath_start (pred_swath_start[3]),
-        .pred_data        (pred_data[47:36]),
-        .scan_enable      (scan_enable),
-        .scan_in          (scan_in[15:12]),
-        .scan_out         (scan_out[15:12])
+        .clk                  (clk),
+        .rst_n                (tile_rst_n[3]),
+        .col_valid            (tile_col_valid[3]),
+        .col_row_start        (tile_col_row_start[3]),
+        .col_swath_start      (tile_col_swath_start[3]),
+        .col_data             (col_data[159:120]),
+        .coef_write           (coef_write[3]),
+        .coef_bank            (tile_coef_bank[3]),
+        .coef_word            (tile_coef_word[3]),
+        .coef_data            (tile_coef_data[3]),
+        .cfg_gain             (tile_cfg_gain[3]),
+        .cfg_flare            (tile_cfg_flare[3]),
+        .pred_valid           (pred_valid[3]),
+        .pred_swath_start     (pred_swath_start[3]),
+        .pred_data            (pred_data[47:36]),
+        .col_valid_thru       (thru_col_valid[3]),
+        .col_row_start_thru   (thru_col_row_start[3]),
+        .col_swath_start_thru (thru_col_swath_start[3]),
+        .coef_bank_thru       (thru_coef_bank[3]),
+        .coef_word_thru       (thru_coef_word[3]),
+        .coef_data_thru       (thru_coef_data[3]),
+        .cfg_gain_thru        (thru_cfg_gain[3]),
+        .cfg_flare_thru       (thru_cfg_flare[3]),
+        .scan_enable          (scan_enable),
+        .scan_in              (scan_in[15:12]),
+        .scan_out             (scan_out[15:12])
     );
 
     ddc_tile u_tile_4 (
-        .clk              (clk),
-        .rst_n            (tile_rst_n[4]),
-        .col_valid        (col_valid),
-        .col_row_start    (col_row_start),
-        .col_swath_start  (col_swath_start),
-        .col_data         (col_data[199:160]),
-        .coef_write       (coef_write[4]),
-        .coef_bank        (coef_bank),
-        .coef_word        (coef_word),
-        .coef_data        (coef_data),
-        .cfg_gain         (cfg_gain),
-        .cfg_flare        (cfg_flare),
-        .pred_valid       (pred_valid[4]),
-        .pred_swath_start (pred_swath_start[4]),
-        .pred_data        (pred_data[59:48]),
-        .scan_enable      (scan_enable),
-        .scan_in          (scan_in[19:16]),
-        .scan_out         (scan_out[19:16])
+        .clk                  (clk),
+        .rst_n                (tile_rst_n[4]),
+        .col_valid            (tile_col_valid[4]),
+        .col_row_start        (tile_col_row_start[4]),
+        .col_swath_start      (tile_col_swath_start[4]),
+        .col_data             (col_data[199:160]),
+        .coef_write           (coef_write[4]),
+        .coef_bank            (tile_coef_bank[4]),
+        .coef_word            (tile_coef_word[4]),
+        .coef_data            (tile_coef_data[4]),
+        .cfg_gain             (tile_cfg_gain[4]),
+        .cfg_flare            (tile_cfg_flare[4]),
+        .pred_valid           (pred_valid[4]),
+        .pred_swath_start     (pred_swath_start[4]),
+        .pred_data            (pred_data[59:48]),
+        .col_valid_thru       (thru_col_valid[4]),
+        .col_row_start_thru   (thru_col_row_start[4]),
+        .col_swath_start_thru (thru_col_swath_start[4]),
+        .coef_bank_thru       (thru_coef_bank[4]),
+        .coef_word_thru       (thru_coef_word[4]),
+        .coef_data_thru       (thru_coef_data[4]),
+        .cfg_gain_thru        (thru_cfg_gain[4]),
+        .cfg_flare_thru       (thru_cfg_flare[4]),
+        .scan_enable          (scan_enable),
+        .scan_in              (scan_in[19:16]),
+        .scan_out             (scan_out[19:16])
     );
 
     ddc_tile u_tile_5 (
-        .clk              (clk),
-        .rst_n            (tile_rst_n[5]),
-        .col_valid        (col_valid),
-        .col_row_start    (col_row_start),
-        .col_swath_start  (col_swath_start),
-        .col_data         (col_data[239:200]),
-        .coef_write       (coef_write[5]),
-        .coef_bank        (coef_bank),
-        .coef_word        (coef_word),
-        .coef_data        (coef_data),
-        .cfg_gain         (cfg_gain),
-        .cfg_flare        (cfg_flare),
-        .pred_valid       (pred_valid[5]),
-        .pred_swath_start (pred_swath_start[5]),
-        .pred_data        (pred_data[71:60]),
-        .scan_enable      (scan_enable),
-        .scan_in          (scan_in[23:20]),
-        .scan_out         (scan_out[23:20])
+        .clk                  (clk),
+        .rst_n                (tile_rst_n[5]),
+        .col_valid            (tile_col_valid[5]),
+        .col_row_start        (tile_col_row_start[5]),
+        .col_swath_start      (tile_col_swath_start[5]),
+        .col_data             (col_data[239:200]),
+        .coef_write           (coef_write[5]),
+        .coef_bank            (tile_coef_bank[5]),
+        .coef_word            (tile_coef_word[5]),
+        .coef_data            (tile_coef_data[5]),
+        .cfg_gain             (tile_cfg_gain[5]),
+        .cfg_flare            (tile_cfg_flare[5]),
+        .pred_valid           (pred_valid[5]),
+        .pred_swath_start     (pred_swath_start[5]),
+        .pred_data            (pred_data[71:60]),
+        .col_valid_thru       (thru_col_valid[5]),
+        .col_row_start_thru   (thru_col_row_start[5]),
+        .col_swath_start_thru (thru_col_swath_start[5]),
+        .coef_bank_thru       (thru_coef_bank[5]),
+        .coef_word_thru       (thru_coef_word[5]),
+        .coef_data_thru       (thru_coef_data[5]),
+        .cfg_gain_thru        (thru_cfg_gain[5]),
+        .cfg_flare_thru       (thru_cfg_flare[5]),
+        .scan_enable          (scan_enable),
+        .scan_in              (scan_in[23:20]),
+        .scan_out             (scan_out[23:20])
     );
 
     ddc_tile u_tile_6 (
-        .clk              (clk),
-        .rst_n            (tile_rst_n[6]),
-        .col_valid        (col_valid),
-        .col_row_start    (col_row_start),
-        .col_swath_start  (col_swath_start),
-        .col_data         (col_data[279:240]),
-        .coef_write       (coef_write[6]),
-        .coef_bank        (coef_bank),
-        .coef_word        (coef_word),
-        .coef_data        (coef_data),
-        .cfg_gain         (cfg_gain),
-        .cfg_flare        (cfg_flare),
-        .pred_valid       (pred_valid[6]),
-        .pred_swath_start (pred_swath_start[6]),
-        .pred_data        (pred_data[83:72]),
-        .scan_enable      (scan_enable),
-        .scan_in          (scan_in[27:24]),
-        .scan_out         (scan_out[27:24])
+        .clk                  (clk),
+        .rst_n                (tile_rst_n[6]),
+        .col_valid            (tile_col_valid[6]),
+        .col_row_start        (tile_col_row_start[6]),
+        .col_swath_start      (tile_col_swath_start[6]),
+        .col_data             (col_data[279:240]),
+        .coef_write           (coef_write[6]),
+        .coef_bank            (tile_coef_bank[6]),
+        .coef_word            (tile_coef_word[6]),
+        .coef_data            (tile_coef_data[6]),
+        .cfg_gain             (tile_cfg_gain[6]),
+        .cfg_flare            (tile_cfg_flare[6]),
+        .pred_valid           (pred_valid[6]),
+        .pred_swath_start     (pred_swath_start[6]),
+        .pred_data            (pred_data[83:72]),
+        .col_valid_thru       (thru_col_valid[6]),
+        .col_row_start_thru   (thru_col_row_start[6]),
+        .col_swath_start_thru (thru_col_swath_start[6]),
+        .coef_bank_thru       (thru_coef_bank[6]),
+        .coef_word_thru       (thru_coef_word[6]),
+        .coef_data_thru       (thru_coef_data[6]),
+        .cfg_gain_thru        (thru_cfg_gain[6]),
+        .cfg_flare_thru       (thru_cfg_flare[6]),
+        .scan_enable          (scan_enable),
+        .scan_in              (scan_in[27:24]),
+        .scan_out             (scan_out[27:24])
     );
 
     ddc_tile u_tile_7 (
-        .clk              (clk),
-        .rst_n            (tile_rst_n[7]),
-        .col_valid        (col_valid),
-        .col_row_start    (col_row_start),
-        .col_swath_start  (col_swath_start),
-        .col_data         (col_data[319:280]),
-        .coef_write       (coef_write[7]),
-        .coef_bank        (coef_bank),
-        .coef_word        (coef_word),
-        .coef_data        (coef_data),
-        .cfg_gain         (cfg_gain),
-        .cfg_flare        (cfg_flare),
-        .pred_valid       (pred_valid[7]),
-        .pred_swath_start (pred_swath_start[7]),
-        .pred_data        (pred_data[95:84]),
-        .scan_enable      (scan_enable),
-        .scan_in          (scan_in[31:28]),
-        .scan_out         (scan_out[31:28])
+        .clk                  (clk),
+        .rst_n                (tile_rst_n[7]),
+        .col_valid            (tile_col_valid[7]),
+        .col_row_start        (tile_col_row_start[7]),
+        .col_swath_start      (tile_col_swath_start[7]),
+        .col_data             (col_data[319:280]),
+        .coef_write           (coef_write[7]),
+        .coef_bank            (tile_coef_bank[7]),
+        .coef_word            (tile_coef_word[7]),
+        .coef_data            (tile_coef_data[7]),
+        .cfg_gain             (tile_cfg_gain[7]),
+        .cfg_flare            (tile_cfg_flare[7]),
+        .pred_valid           (pred_valid[7]),
+        .pred_swath_start     (pred_swath_start[7]),
+        .pred_data            (pred_data[95:84]),
+        .col_valid_thru       (thru_col_valid[7]),
+        .col_row_start_thru   (thru_col_row_start[7]),
+        .col_swath_start_thru (thru_col_swath_start[7]),
+        .coef_bank_thru       (thru_coef_bank[7]),
+        .coef_word_thru       (thru_coef_word[7]),
+        .coef_data_thru       (thru_coef_data[7]),
+        .cfg_gain_thru        (thru_cfg_gain[7]),
+        .cfg_flare_thru       (thru_cfg_flare[7]),
+        .scan_enable          (scan_enable),
+        .scan_in              (scan_in[31:28]),
+        .scan_out             (scan_out[31:28])
     );
 
     // ------------------------------------------------------------------------

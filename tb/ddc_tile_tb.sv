@@ -16,6 +16,10 @@ module ddc_tile_tb;
     localparam int MAX_SWATHS   = 16;
     localparam int RESET_CYCLES = 4;
     localparam int FLUSH_CYCLES = 2 * LATENCY;
+    localparam int SHARED_WIDTH = 94;
+    localparam int RESET_SWEEP  = 24;
+    localparam int IDLE_SWEEP   = 8;
+    localparam int SCAN_SWEEP   = 12;
 
     // ------------------------------------------------------------------------
     // Clock and device
@@ -38,29 +42,46 @@ module ddc_tile_tb;
     logic        pred_valid;
     logic        pred_swath_start;
     logic [11:0] pred_data;
+    logic        col_valid_thru;
+    logic        col_row_start_thru;
+    logic        col_swath_start_thru;
+    logic        coef_bank_thru;
+    logic [1:0]  coef_word_thru;
+    logic [63:0] coef_data_thru;
+    logic [11:0] cfg_gain_thru;
+    logic [11:0] cfg_flare_thru;
+    logic        scan_enable = 1'b0;
     logic [3:0]  scan_out;
 
     always #(half_period) clk = ~clk;
 
     ddc_tile dut (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .col_valid        (col_valid),
-        .col_row_start    (col_row_start),
-        .col_swath_start  (col_swath_start),
-        .col_data         (col_data),
-        .coef_write       (coef_write),
-        .coef_bank        (coef_bank),
-        .coef_word        (coef_word),
-        .coef_data        (coef_data),
-        .cfg_gain         (cfg_gain),
-        .cfg_flare        (cfg_flare),
-        .pred_valid       (pred_valid),
-        .pred_swath_start (pred_swath_start),
-        .pred_data        (pred_data),
-        .scan_enable      (1'b0),
-        .scan_in          (4'b0),
-        .scan_out         (scan_out)
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .col_valid            (col_valid),
+        .col_row_start        (col_row_start),
+        .col_swath_start      (col_swath_start),
+        .col_data             (col_data),
+        .coef_write           (coef_write),
+        .coef_bank            (coef_bank),
+        .coef_word            (coef_word),
+        .coef_data            (coef_data),
+        .cfg_gain             (cfg_gain),
+        .cfg_flare            (cfg_flare),
+        .pred_valid           (pred_valid),
+        .pred_swath_start     (pred_swath_start),
+        .pred_data            (pred_data),
+        .col_valid_thru       (col_valid_thru),
+        .col_row_start_thru   (col_row_start_thru),
+        .col_swath_start_thru (col_swath_start_thru),
+        .coef_bank_thru       (coef_bank_thru),
+        .coef_word_thru       (coef_word_thru),
+        .coef_data_thru       (coef_data_thru),
+        .cfg_gain_thru        (cfg_gain_thru),
+        .cfg_flare_thru       (cfg_flare_thru),
+        .scan_enable          (scan_enable),
+        .scan_in              (4'b0),
+        .scan_out             (scan_out)
     );
 
     // ------------------------------------------------------------------------
@@ -329,6 +350,22 @@ module ddc_tile_tb;
         model_write_word   = coef_word;
         model_write_data   = coef_data;
         model_write_known  = !$isunknown({coef_bank, coef_word, coef_data});
+
+        // A shift edge opens every gate, and in a netlist it moves every
+        // register along its chain, so the model drops all it holds
+        if (scan_enable) begin
+            for (int k = 2; k <= LATENCY; k++)
+                model_stage[k].known = 1'b0;
+            for (int column = 0; column < 5; column++)
+                model_window_known[column] = 1'b0;
+            for (int bank = 0; bank < 2; bank++)
+                for (int word = 0; word < 4; word++)
+                    model_coefficient_known[bank][word] = 1'b0;
+            model_gain_known   = 1'b0;
+            model_flare_known  = 1'b0;
+            model_column_known = 1'b0;
+            model_write_known  = 1'b0;
+        end
     end
 
     always @(negedge clk) begin
@@ -341,6 +378,112 @@ module ddc_tile_tb;
                                pred_data, model_stage[LATENCY].intensity, pred_valid, rst_n));
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Feedthroughs
+    // ------------------------------------------------------------------------
+
+    wire [SHARED_WIDTH-1:0] shared_inputs = {col_valid, col_row_start, col_swath_start, coef_bank,
+                                             coef_word, coef_data, cfg_gain, cfg_flare};
+    wire [SHARED_WIDTH-1:0] feedthroughs  = {col_valid_thru, col_row_start_thru, col_swath_start_thru, coef_bank_thru,
+                                             coef_word_thru, coef_data_thru, cfg_gain_thru, cfg_flare_thru};
+
+    int                      feedthrough_checks  = 0;
+    bit                      feedthrough_started = 1'b0;
+    logic [SHARED_WIDTH-1:0] feedthrough_last;
+    bit   [SHARED_WIDTH-1:0] feedthrough_rose    = '0;
+    bit   [SHARED_WIDTH-1:0] feedthrough_fell    = '0;
+    logic [SHARED_WIDTH-1:0] shared_saved;
+    bit   [31:0]             sweep_state;
+
+    task automatic expect_copy(input string name, input logic [63:0] copy, input logic [63:0] source);
+        if (copy !== source)
+            fail($sformatf("%s_thru %0h, %s %0h at %.3f ns (rst_n %b, scan_enable %b)",
+                           name, copy, name, source, $realtime, rst_n, scan_enable));
+    endtask
+
+    task automatic check_feedthroughs();
+        feedthrough_checks++;
+        expect_copy("col_valid",       64'(col_valid_thru),       64'(col_valid));
+        expect_copy("col_row_start",   64'(col_row_start_thru),   64'(col_row_start));
+        expect_copy("col_swath_start", 64'(col_swath_start_thru), 64'(col_swath_start));
+        expect_copy("coef_bank",       64'(coef_bank_thru),       64'(coef_bank));
+        expect_copy("coef_word",       64'(coef_word_thru),       64'(coef_word));
+        expect_copy("coef_data",       coef_data_thru,            coef_data);
+        expect_copy("cfg_gain",        64'(cfg_gain_thru),        64'(cfg_gain));
+        expect_copy("cfg_flare",       64'(cfg_flare_thru),       64'(cfg_flare));
+
+        // Settled rises and falls, so that a glitch inside one time step does not count
+        if (feedthrough_started) begin
+            feedthrough_rose |= ~feedthrough_last & feedthroughs;
+            feedthrough_fell |= feedthrough_last & ~feedthroughs;
+        end
+        feedthrough_last    = feedthroughs;
+        feedthrough_started = 1'b1;
+    endtask
+
+    // Every change on either side and every clock edge is checked 1 ps
+    // later, so a copy that waits for a clock edge or a latch is caught
+    always begin
+        @(shared_inputs, feedthroughs, clk);
+        fork
+            #1ps check_feedthroughs();
+        join_none
+    end
+
+    // The sweeps draw from their own xorshift generator and leave $urandom
+    // alone, so the stimulus after them is the same as without them
+    function automatic logic [31:0] sweep_random();
+        sweep_state ^= sweep_state << 13;
+        sweep_state ^= sweep_state >> 17;
+        sweep_state ^= sweep_state << 5;
+        return sweep_state;
+    endfunction
+
+    task automatic drive_shared(input bit idle);
+        col_row_start   = 1'(sweep_random());
+        col_swath_start = 1'(sweep_random());
+        coef_bank       = 1'(sweep_random());
+        coef_word       = 2'(sweep_random());
+        coef_data       = {sweep_random(), sweep_random()};
+        if (!idle) begin
+            col_valid = 1'(sweep_random());
+            cfg_gain  = 12'(sweep_random());
+            cfg_flare = 12'(sweep_random());
+        end
+    endtask
+
+    function automatic realtime inside_half();
+        return half_period * (0.1 + 0.8 * real'(sweep_random() % 1024) / 1024.0);
+    endfunction
+
+    // Random shared inputs, changed at the falling edge and once more in
+    // each half of the cycle. Changes stay a tenth of a half period clear of
+    // the rising edge, so the stage-0 registers and the model take one
+    // settled value. An idle sweep leaves col_valid and the settings alone.
+    task automatic sweep_shared(input int cycles, input bit idle);
+        realtime low;
+        realtime high;
+
+        shared_saved = shared_inputs;
+        repeat (cycles) begin
+            @(negedge clk);
+            cycle++;
+            advance_pipe(!rst_n);
+            if (!scan_enable && cycle > 1)
+                check_outputs();
+            driven = '0;
+
+            drive_shared(idle);
+            low  = inside_half();
+            high = inside_half();
+            #(low);
+            drive_shared(idle);
+            #(half_period - low + high);
+            drive_shared(idle);
+        end
+        {col_valid, col_row_start, col_swath_start, coef_bank, coef_word, coef_data, cfg_gain, cfg_flare} = shared_saved;
+    endtask
 
     // ------------------------------------------------------------------------
     // Stimulus state
@@ -614,6 +757,7 @@ module ddc_tile_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cases=%s", case_root));
         void'($urandom(seed));
+        sweep_state = 32'h2545_f491 ^ 32'(seed);
 
         // Run selection
         case (test_name)
@@ -680,6 +824,7 @@ module ddc_tile_tb;
         cfg_gain  = 12'($urandom);
         cfg_flare = 12'($urandom);
         rst_n     = 1'b0;
+        sweep_shared(RESET_SWEEP, 1'b0);
         repeat (RESET_CYCLES) begin
             @(negedge clk);
             cycle++;
@@ -688,6 +833,7 @@ module ddc_tile_tb;
                 check_outputs();
         end
         rst_n = 1'b1;
+        sweep_shared(IDLE_SWEEP, 1'b1);
 
         // First set goes into bank 0 before the stream
         bank_shadow[0] = coefficient_memory[0][255:0];
@@ -767,6 +913,11 @@ module ddc_tile_tb;
             idle_inputs();
         end
 
+        // Scan shift, once every prediction has been checked
+        scan_enable = 1'b1;
+        sweep_shared(SCAN_SWEEP, 1'b0);
+        scan_enable = 1'b0;
+
         $display("FIGURE cycles %0d", cycle);
         if (flush_column >= 0 && (!flushed || dark_checked < LATENCY))
             fail($sformatf("dark reset not applied, or %0d idle outputs checked after it", dark_checked));
@@ -777,6 +928,11 @@ module ddc_tile_tb;
         if (double_period > 0 && model_reset_checked < 3 * FLUSH_CYCLES)
             fail($sformatf("%0d outputs checked against the register model in reset", model_reset_checked));
         $display("%0d outputs checked against the register model, %0d of them in reset", model_checked, model_reset_checked);
+        if (feedthrough_checks < cycle)
+            fail($sformatf("%0d feedthrough checks in %0d cycles", feedthrough_checks, cycle));
+        if (~(feedthrough_rose & feedthrough_fell) != '0)
+            fail($sformatf("feedthrough bits %h have not both risen and fallen", ~(feedthrough_rose & feedthrough_fell)));
+        $display("%0d feedthrough checks", feedthrough_checks);
         $display("%0d predictions, %0d checked, %0d errors", predictions_seen, predictions_checked, errors);
         if (errors == 0 && predictions_seen >= column_count && predictions_checked > column_count / 2
                 && model_checked > cycle / 2)

@@ -85,6 +85,14 @@ module reset_x_tb;
     logic         pred_valid;
     logic         pred_swath_start;
     logic [11:0]  pred_data;
+    logic         col_valid_thru;
+    logic         col_row_start_thru;
+    logic         col_swath_start_thru;
+    logic         coef_bank_thru;
+    logic [1:0]   coef_word_thru;
+    logic [63:0]  coef_data_thru;
+    logic [11:0]  cfg_gain_thru;
+    logic [11:0]  cfg_flare_thru;
     logic [3:0]   tile_scan_out;
 
     // Func mode, test_mode and scan_enable tied to 0
@@ -122,24 +130,32 @@ module reset_x_tb;
         );
     end else begin : g_level
         ddc_tile dut (
-            .clk              (clk),
-            .rst_n            (rst_n),
-            .col_valid        (col_valid),
-            .col_row_start    (col_row_start),
-            .col_swath_start  (col_swath_start),
-            .col_data         (col_data),
-            .coef_write       (coef_write),
-            .coef_bank        (coef_bank),
-            .coef_word        (coef_word),
-            .coef_data        (coef_data),
-            .cfg_gain         (cfg_gain),
-            .cfg_flare        (cfg_flare),
-            .pred_valid       (pred_valid),
-            .pred_swath_start (pred_swath_start),
-            .pred_data        (pred_data),
-            .scan_enable      (1'b0),
-            .scan_in          (4'd0),
-            .scan_out         (tile_scan_out)
+            .clk                  (clk),
+            .rst_n                (rst_n),
+            .col_valid            (col_valid),
+            .col_row_start        (col_row_start),
+            .col_swath_start      (col_swath_start),
+            .col_data             (col_data),
+            .coef_write           (coef_write),
+            .coef_bank            (coef_bank),
+            .coef_word            (coef_word),
+            .coef_data            (coef_data),
+            .cfg_gain             (cfg_gain),
+            .cfg_flare            (cfg_flare),
+            .pred_valid           (pred_valid),
+            .pred_swath_start     (pred_swath_start),
+            .pred_data            (pred_data),
+            .col_valid_thru       (col_valid_thru),
+            .col_row_start_thru   (col_row_start_thru),
+            .col_swath_start_thru (col_swath_start_thru),
+            .coef_bank_thru       (coef_bank_thru),
+            .coef_word_thru       (coef_word_thru),
+            .coef_data_thru       (coef_data_thru),
+            .cfg_gain_thru        (cfg_gain_thru),
+            .cfg_flare_thru       (cfg_flare_thru),
+            .scan_enable          (1'b0),
+            .scan_in              (4'd0),
+            .scan_out             (tile_scan_out)
         );
     end
 
