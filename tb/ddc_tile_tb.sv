@@ -465,7 +465,9 @@ module ddc_tile_tb;
         realtime low;
         realtime high;
 
-        shared_saved = shared_inputs;
+        // Read from the variables, not the continuous assignment, which may
+        // not yet hold values driven earlier in the same time step
+        shared_saved = {col_valid, col_row_start, col_swath_start, coef_bank, coef_word, coef_data, cfg_gain, cfg_flare};
         repeat (cycles) begin
             @(negedge clk);
             cycle++;

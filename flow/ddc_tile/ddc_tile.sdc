@@ -95,3 +95,12 @@ set_input_delay  {*}$outside -max $scan_enable_max [get_ports scan_enable]
 set_input_delay  {*}$outside -min 0   [get_ports scan_enable]
 set_output_delay {*}$outside -max 300 $outputs
 set_output_delay {*}$outside -min 0   $outputs
+
+# The feedthroughs are timed at the top, where tiles 3 and 7 take their
+# shared inputs through three of them. In the flow's own mode they keep
+# 100 ps of output budget only, or setup repair spends the stage margin on
+# them: at 300 ps it upsized 1,161 cells and swapped 767 to a faster Vt,
+# against 260 and 506 without feedthroughs.
+if {$sdc_mode eq "flow"} {
+    set_output_delay {*}$outside -max 100 [get_ports *_thru*]
+}

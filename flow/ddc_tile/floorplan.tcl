@@ -41,16 +41,33 @@ source $platform/openRoad/make_tracks.tcl
 # ------------------------------------------------------------------------------
 
 # Every pin is on the north edge, which faces the channel between tile rows.
-# The clock and reset sit in the middle, between the inputs and the outputs.
-set coefficient   [interface_pins {coef_*}]
-set column        [interface_pins {col_*}]
+# The inputs that every tile of a row shares enter at the west end and leave
+# again through the feedthroughs at the east end, bit for bit in the same
+# order and spacing, so that the top's net from one tile to the next in the
+# row is one short parallel hop across the channel between them. The clock
+# and reset sit in the middle, between the inputs and the outputs.
+set shared {}
+set shared_thru {}
+foreach name [interface_pins {col_valid col_row_start col_swath_start coef_bank coef_word* coef_data* cfg_*}] {
+    if {![string match *_thru* $name]} {
+        lappend shared $name
+        regexp {^([^\[]+)(.*)$} $name -> base index
+        lappend shared_thru ${base}_thru$index
+    }
+}
+set coefficient   [interface_pins {coef_write}]
+set column        [interface_pins {col_data*}]
 set clock_reset   [interface_pins {clk rst_n}]
-set configuration [interface_pins {cfg_*}]
 set prediction    [interface_pins {pred_*}]
 set test          [interface_pins {scan_enable scan_in* scan_out*}]
+foreach name $shared_thru {
+    if {[get_ports -quiet $name] eq ""} {
+        error "Floorplan: no feedthrough port $name"
+    }
+}
 
 place_groups top 1.0 [expr {$die_width - 1.0}] 0.5 \
-    [list $coefficient $column $clock_reset $configuration $prediction $test]
+    [list $shared $coefficient $column $clock_reset $prediction $test $shared_thru]
 place_pins -hor_layers M4 -ver_layers M3 -min_distance 0.144
 
 write_db $folder/floorplan.odb
