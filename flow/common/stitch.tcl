@@ -162,60 +162,6 @@ foreach inst [$block getInsts] {
 # this runs once the chains own their ports
 buffer_ports -inputs -outputs
 
-# A feedthrough starts at its input port, ahead of the port buffer that
-# feeds the tile's own register. Behind it, the hold buffer that repair puts
-# at the port for that register lay on the feedthrough too: five buffers in
-# each tile, 184 ps at SS, and three of them in series set the top's worst
-# setup path (+45 ps at global routing).
-if {$level eq "ddc_tile"} {
-    set block [ord::get_db_block]
-    set moved 0
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(.+)_thru(.*)$} [$bterm getName] -> base index]} {
-            continue
-        }
-        set source [$block findBTerm $base$index]
-        if {$source eq "NULL"} {
-            error "Stitch: no input port $base$index for [$bterm getName]"
-        }
-        set port_net [$source getNet]
-
-        # Back from the output through buffers to the one fed by the port buffer
-        set net [$bterm getNet]
-        set found 0
-        for {set depth 0} {$depth < 8 && !$found} {incr depth} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-                break
-            }
-            set input [$driver findITerm A]
-            set before [$input getNet]
-            if {$before eq $port_net} {
-                set found 1
-                break
-            }
-            foreach iterm [$before getITerms] {
-                if {[$iterm isOutputSignal] && [[[$iterm getInst] findITerm A] getNet] eq $port_net} {
-                    $input disconnect
-                    $input connect $port_net
-                    incr moved
-                    set found 1
-                }
-            }
-            set net $before
-        }
-        if {!$found} {
-            error "Stitch: no buffer chain from $base$index to [$bterm getName]"
-        }
-    }
-    puts "Feedthroughs fed from their input ports: $moved"
-}
-
 # A tile output runs over 200 um of top wire to its register, so the port
 # buffers of the tile are strong ones, kept through repair once their
 # supply pins are connected

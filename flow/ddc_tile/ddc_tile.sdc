@@ -97,10 +97,10 @@ set_output_delay {*}$outside -max 300 $outputs
 set_output_delay {*}$outside -min 0   $outputs
 
 # The feedthroughs are timed at the top, where tiles 3 and 7 take their
-# shared inputs through three of them. In the flow's own mode their output
-# budget leaves them 108 ps at the setup margin, a port buffer's input to a
-# BUFx12f at 60 fF. At the full 300 ps, setup repair upsized 1,161 cells and
-# swapped 767 to a faster Vt, against 260 and 506 without feedthroughs.
+# shared inputs through three of them. In the flow's own mode they keep
+# 100 ps of output budget only, or setup repair spends the stage margin on
+# them: at 300 ps it upsized 1,161 cells and swapped 767 to a faster Vt,
+# against 260 and 506 without feedthroughs.
 if {$sdc_mode eq "flow"} {
-    set_output_delay {*}$outside -max 250 [get_ports *_thru*]
+    set_output_delay {*}$outside -max 100 [get_ports *_thru*]
 }

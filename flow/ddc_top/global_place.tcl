@@ -219,6 +219,62 @@ if {$level eq "ddc_top"} {
         }
     }
     puts "Drivers of unrepeated nets given a BUFx16f: $buffered"
+
+    # The strong drivers of the tile buses stand at their strip's facing edge
+    # within 40 um of the channel between the tile rows, where every tile pin
+    # lies. Placed beside their registers, 128 of run signoff_07's stood 60
+    # to 100 um south of the channel, and that much more wire came into nets
+    # that already missed the slew limit (u_tile_6/col_data[3], 512 ps at SS,
+    # from a driver 66 um south of the channel). The register's own net to
+    # its driver is repaired like any other.
+    if {[info exists ::env(FLOW_DRIVER_BAND)] && $::env(FLOW_DRIVER_BAND) > 0} {
+        set band [expr {round($::env(FLOW_DRIVER_BAND) * $dbu)}]
+        set south_top ""
+        set north_bottom ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "ddc_tile"} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$inst getOrient] eq "R0"} {
+                set south_top [expr {$south_top eq "" ? [$box yMax] : max($south_top, [$box yMax])}]
+            } else {
+                set north_bottom [expr {$north_bottom eq "" ? [$box yMin] : min($north_bottom, [$box yMin])}]
+            }
+        }
+        set channel_y [expr {($south_top + $north_bottom) / 2}]
+        set moved 0
+        foreach net [$block getNets] {
+            if {![$net isDoNotTouch]} {
+                continue
+            }
+            set driver ""
+            set tile_load 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    set driver $inst
+                } elseif {[[$inst getMaster] getName] eq "ddc_tile"} {
+                    set tile_load 1
+                }
+            }
+            if {!$tile_load || $driver eq "" || ![regexp {^BUFx(16f|24)_} [[$driver getMaster] getName]]} {
+                continue
+            }
+            lassign [$driver getLocation] x y
+            set y [expr {min(max($y, $channel_y - $band), $channel_y + $band)}]
+            if {$x < [$middle xMin]} {
+                $driver setLocation [expr {[$middle xMin] - 2000}] $y
+            } elseif {$x > [$middle xMax]} {
+                $driver setLocation [expr {[$middle xMax] + 1000}] $y
+            } else {
+                continue
+            }
+            incr moved
+        }
+        puts "Tile bus drivers moved to their strip's facing edge near the channel: $moved"
+        spread_settled_cells 0.55
+    }
     detailed_placement -max_displacement {2000 200}
 }
 
