@@ -36,6 +36,18 @@ proc fanout_tree {net module polarity tree} {
         }
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
+
+        # The kept port buffer of a scan output ends the chain like the port
+        if {[$inst isDoNotTouch]} {
+            set port_net [[$inst findITerm Y] getNet]
+            if {$polarity == 0 && [string match BUF* $master] && $port_net ne "NULL" &&
+                [llength [lsearch -all -inline [lmap bterm [$port_net getBTerms] {$bterm getName}] scan_out*]] > 0} {
+                dict lappend tree successors $iterm
+            } else {
+                dict set tree fixed "untouchable cell [$inst getName]"
+            }
+            continue
+        }
         if {[string match BUF* $master] || ([string match INV* $master] && [$inst getModule] eq $module)} {
             foreach pin [$inst getITerms] {
                 if {[$pin isOutputSignal]} {
@@ -253,6 +265,13 @@ foreach {inst tree} $picked {
     set count  [expr {max(2, int(ceil([llength $loads] / double($group_limit))))}]
     set groups [split_loads $loads $count]
     set successors [dict get $tree successors]
+    set kept {}
+    foreach successor $successors {
+        if {![catch {$successor getInst} owner] && [$owner isDoNotTouch]} {
+            $owner setDoNotTouch 0
+            lappend kept $owner
+        }
+    }
 
     # Old tree
     foreach cell [dict get $tree cells] {
@@ -311,6 +330,9 @@ foreach {inst tree} $picked {
     }
     foreach successor $successors {
         $successor connect $previous
+    }
+    foreach owner $kept {
+        $owner setDoNotTouch 1
     }
 
     lappend cloned [list $name [$output getName] [llength $loads] [dict get $tree slack] \

@@ -220,13 +220,11 @@ if {$level eq "ddc_top"} {
     }
     puts "Drivers of unrepeated nets given a BUFx16f: $buffered"
 
-    # The strong drivers of the tile buses stand at their strip's facing edge
-    # within 40 um of the channel between the tile rows, where every tile pin
-    # lies. Placed beside their registers, 128 of run signoff_07's stood 60
-    # to 100 um south of the channel, and that much more wire came into nets
-    # that already missed the slew limit (u_tile_6/col_data[3], 512 ps at SS,
-    # from a driver 66 um south of the channel). The register's own net to
-    # its driver is repaired like any other.
+    # FLOW_DRIVER_BAND (um, off by default) moves the strong drivers of the
+    # tile buses to their strip's facing edge within that distance of the
+    # channel. At 40 um, setup at global routing ended at -259.4 ps on a
+    # crossing whose launch registers stand at the same edge (record
+    # top_trials_07), so it stays off.
     if {[info exists ::env(FLOW_DRIVER_BAND)] && $::env(FLOW_DRIVER_BAND) > 0} {
         set band [expr {round($::env(FLOW_DRIVER_BAND) * $dbu)}]
         set south_top ""
