@@ -413,11 +413,18 @@ check that ran and missed is marked as open. The findings are listed below.
      - high
      - The top's sign-off and the hand-off views read copies of the views
        in which every input but the clock carries 320 ps
-       (``scripts/tile_limits.py``). The wires are not fixed: no cell may
-       stand over the tiles or in the channels, so they need a repeater for
-       these inputs inside each tile, or register copies nearer the far
-       tile columns, in the plan. A buffer at the far strip for each net's
-       far tile loads was tried and not kept (record ``top_trials_06``).
-     - sign-off electrical check of run ``signoff_07``, which fails on 314
-       tile inputs at SS (item ``ddc_top:electrical``, open);
+       (``scripts/tile_limits.py``). The 94 inputs that a tile row shares
+       pass through each tile to the next one in its row (feedthroughs,
+       specification 8.2, commit ``0728102``), so no top net of them spans
+       more than one hop of about 30 um. Column data still runs from the
+       west strip to every tile. Feeding a feedthrough from its input port
+       raised the pin's capacitance eightfold and was taken back
+       (``top_trials_07``). A buffer at the far strip for each
+       net's far tile loads (record ``top_trials_06``) and bus drivers
+       moved to the channel's mouth (``top_trials_07``) were tried and not
+       kept.
+     - sign-off electrical check of run ``signoff_08``: no shared tile input
+       is over the limit, 33 column data inputs of tiles 3, 6 and 7 are
+       (item ``ddc_top:electrical``, open; 314 tile inputs in run
+       ``signoff_07``); the tile bench's feedthrough check;
        ``scripts/tile_limits_bad.sh`` in ``make ci``

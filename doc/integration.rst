@@ -93,10 +93,14 @@ no pins.
 3.2 Tile Pins
 -------------
 
-All 160 signal pins of the tile are on M3 at its north edge, which faces the
+All 254 signal pins of the tile are on M3 at its north edge, which faces the
 channel between the tile rows, at least 0.144 um apart. Inside the top the
 north row is mirrored (MX), so its pins face south. The supply pins are the
-tile's M5 straps.
+tile's M5 straps. The 94 inputs that a tile row shares enter at the west
+end of the edge, and their feedthroughs leave 32.544 um further east in
+the same order, so that the net from a tile to the next in its row is one
+hop of about 29.5 um across the channel between them. The Liberty views
+give each feedthrough a combinational arc from its input.
 
 The tile was closed with a BUFx4 driving each input (its SDC), and its
 inputs drive its own cells, whose library limit is 320 ps. Inside the top

@@ -802,8 +802,10 @@ the tile before it, over one hop of about 30 um in the channel. No top net
 of these inputs then spans more than the channel's height and one hop, and
 the tiles stay identical, with the last tile's feedthroughs left open. The
 path from the launch register to the registers of tiles 3 and 7 is one
-stage with three feedthroughs in it, about 60 ps each at SS, against the
-780 ps of a stage. ``coef_write``, which has one bit for each tile, and
+stage with three feedthroughs in it, against the 780 ps of a stage. In run
+``signoff_08`` a feedthrough takes 164 to 174 ps at SS, as its path in the
+tile holds the port buffer and hold buffer of the tile's own stage-0
+register, and that stage sets the top's worst setup path. ``coef_write``, which has one bit for each tile, and
 ``col_data`` keep their own nets from the west strip.
 
 8.3 Port Budgets
