@@ -478,13 +478,16 @@ top's constraints now derate the views' arcs for hold by the abstract's
 measured ratio, and in run ``signoff_04`` the view is the pessimistic one:
 ``u_tile_0/pred_data[4]`` into ``first_data[4]`` read -7.4 ps at SS in
 sign-off and +9.7 ps flat (``u_tile_4/pred_data[48]``: +13.3 ps flat).
-Flat timing of that run fails inside the tiles instead, on scan-in paths
-(``signoff/pending``, item ``flat_timing``). In run ``signoff_07``, with
+Flat timing of that run fails inside the tiles instead, on scan-in paths.
+In run ``signoff_07``, with
 the tiles' clock pins at 70 to 220 ps of transition, flat timing passes
 setup at every corner and hold at SS and TT, and misses hold at FF by up
 to 7.5 ps (TNS -50.3 ps) at 24 scan inputs inside the tiles, 21 of them
 in tiles 1 and 5, the two whose clock pins see the slowest edges (220 and
-217 ps at SS).
+217 ps at SS). In run ``signoff_08``, with the tiles' clock arrivals at
+237.5 to 266.5 ps at SS, flat timing passes at every corner in both modes
+(hold +1.1 ps at FF), while sign-off on the views reads -0.6 ps at FF at
+the top's scan input into tile 6.
 
 12 Estimates
 ============
@@ -512,18 +515,20 @@ figure. The full list is kept in ``signoff/pending``.
 =================  ===================================================================  ====================
 Item               Figure                                                               Run
 =================  ===================================================================  ====================
-tile inputs        314 tile inputs over the 320 ps slew limit at SS, worst 551.7 ps     ``signoff_07``
-                   (``u_tile_7/cfg_gain[9]``): settings, coefficients and far column
-                   data driven from the west strip to the far tiles (section 3.2)
-``top_slew``       14 other pins over the limit at SS, worst 444.3 ps, at the ends of   ``signoff_07``
-                   nets of about 250 um over the tiles and on four nets of about
-                   100 um driven by an INVx1 (15 pins, 444.6 ps in run ``signoff_06``)
+tile inputs        33 column data inputs of tiles 3, 6 and 7 over the 320 ps slew         ``signoff_08``
+                   limit at SS, worst 596.9 ps (``u_tile_7/col_data[15]``); the
+                   shared inputs pass through the tiles and none is over (314 tile
+                   inputs in ``signoff_07``, section 3.2)
+``top_slew``       11 other pins over the limit at SS, worst 433.5 ps, the east reset   ``signoff_08``
+                   tree's far buffer, capture registers of tile outputs and a
+                   crossing, and cells of the east strip at 321 to 330 ps
 ``tile clocks``    the tiles' clock pins see 70 to 220 ps of transition at SS (427 to   ``signoff_07``
                    470 ps in runs ``signoff_04`` and ``signoff_05``), arrivals 239 to
                    282 ps
-``flat_timing``    hold -7.5 ps at FF at 24 scan inputs inside the tiles, section 11.3  ``signoff_07``
-top hold           +0.7 ps at FF, ``scan_in[21]`` to ``u_tile_5/scan_in[1]``; the       ``signoff_07``
-                   chip's ``scan_in`` paths should keep that margin
+top hold           -0.6 ps at FF, ``scan_in[25]`` to ``u_tile_6/scan_in[1]`` (+0.7 ps   ``signoff_08``
+                   in ``signoff_07``); the chip's ``scan_in`` paths need that margin
+tile utilization   60.8% of the tile's free core against 60%, the feedthroughs'         ``signoff_08``
+                   buffers
 ``top_route``      the top's ECO stage is off: the router crashed in it after a         ``signoff_04``
                    resize, and its plain route counted over 500,000 violations in
                    its first pass on the routed top

@@ -805,7 +805,8 @@ path from the launch register to the registers of tiles 3 and 7 is one
 stage with three feedthroughs in it, against the 780 ps of a stage. In run
 ``signoff_08`` a feedthrough takes 164 to 174 ps at SS, as its path in the
 tile holds the port buffer and hold buffer of the tile's own stage-0
-register, and that stage sets the top's worst setup path. ``coef_write``, which has one bit for each tile, and
+register. The stage was the top's worst setup path at global routing
+(+45 ps) and passes at sign-off, whose worst path lies elsewhere. ``coef_write``, which has one bit for each tile, and
 ``col_data`` keep their own nets from the west strip.
 
 8.3 Port Budgets

@@ -52,6 +52,9 @@ signoff_06      ddc_top   sign-off     +49.8        0           +6.1      0     
 signoff_07      ddc_tile  sign-off     +315.5       0           +3.8      0        2,966.7
 signoff_07      ddc_top   sign-off     +43.5        0           +0.7      0        5,738.3
 top_trials_06   ddc_top   global rt.   +82.2        0           +15.0     n/a      n/a
+top_trials_07   ddc_top   trials       n/a          n/a         n/a       n/a      n/a
+signoff_08      ddc_tile  sign-off     +149.4       0           +2.4      0        3,031.7
+signoff_08      ddc_top   sign-off     +38.3        0           -0.6      0        5,719.2
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -191,3 +194,16 @@ At the release commit ``5f04527`` (tag ``v1.0``), with the step
 ``tile_limits_bad`` added: 15 passed, 0 failed, in 396 s.
 It passed again at commit ``0e9f9e7``, after the INVx3 change: 15
 passed, 0 failed, in 383 s.
+
+``top_trials_07`` holds the trials of the tile feedthroughs: the routed
+top whose databases ``signoff_08`` signs off (44 slew pins at SS against
+328), bus drivers moved to the channel's mouth (setup -259.4 ps at global
+routing, stopped), feedthroughs fed from the input port (252 slew pins,
+tile at 61.4%, not kept) and drivers of the far columns' nets near the
+channel (stopped). ``signoff_08`` is ``make signoff`` at commit
+``f1ad8dd`` in the project's own build: ``SIGNOFF PASS ddc_tile``,
+``SIGNOFF FAIL ddc_top`` on hold at FF (-0.6 ps) with slew open.
+
+``make ci`` ran from a fresh clone with an empty ``HOME`` through
+``.ci/run`` at commit ``3d8d5af``, with the tile feedthroughs: 15 passed,
+0 failed, in about 450 s, beside the own checks of ``signoff_08``.

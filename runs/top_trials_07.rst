@@ -33,14 +33,14 @@ nets that missed the limit before::
     PASS  clocks       16 of 16 items passed
     figures: setup_slack_ns=0.038275 hold_slack_ns=-0.000582
 
-==========================================  ==============  ==============
-Pins over 320 ps at SS                      ``signoff_07``  this trial
-==========================================  ==============  ==============
-shared tile inputs (settings, coefficients) 292             0
-column data of the tiles                    22              33
-others                                      14              11
-all                                         328             44
-==========================================  ==============  ==============
+============================================  ==============  ==============
+Pins over 320 ps at SS                        ``signoff_07``  this trial
+============================================  ==============  ==============
+shared tile inputs (settings, coefficients)   292             0
+column data of the tiles                      22              33
+others                                        14              11
+all                                           328             44
+============================================  ==============  ==============
 
 The 33 column data pins are all in tiles 3, 6 and 7, whose nets come
 from bus drivers that stand beside their feeder registers near the
@@ -71,7 +71,7 @@ whose launch registers stand at the same edge; the run was stopped there
 and the change was not kept.
 
 3. Feedthroughs fed from the input port (routed, not kept)
-=========================================================
+==========================================================
 
 ``make signoff`` in a clean clone at commit ``1deb2b3``: the tile of commit
 ``b62c153``, whose feedthroughs start at the input port ahead of the port
@@ -101,4 +101,4 @@ A fourth trial, bus drivers of the far tile columns' nets placed within
 -174.4 ps on the same crossing and was stopped in detailed routing, since
 its tile had the same input capacitance.
 
-Layout picture of trial 1: ``top_trials_07.png``.
+Layout picture of trial 1, the database of run ``signoff_08``: ``signoff_08.png``.
