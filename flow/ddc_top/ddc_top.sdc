@@ -153,6 +153,14 @@ set apb_scan_out [get_ports {scan_out[35]}]
 
 set_input_delay  {*}$compute -max 300 $compute_scan_in
 set_input_delay  {*}$compute -min 0   $compute_scan_in
+
+# The scan inputs of the tile chains end inside a tile, where sign-off read
+# the least hold of the top after the flow had repaired every path to 15 ps
+# (+0.7 ps at FF in run signoff_07, -0.6 ps in run signoff_08). In the
+# flow's own mode their hold counts from 15 ps before the clock.
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$compute -min -15 $compute_scan_in
+}
 set_output_delay {*}$compute -max 300 $compute_scan_out
 set_output_delay {*}$compute -min 0   $compute_scan_out
 set_input_delay  {*}$apb     -max 300 $apb_scan_in
