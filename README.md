@@ -121,6 +121,7 @@ more an INVx3 at the top's global routing, and commit `0728102` adds the
 tile feedthroughs; run `signoff_08` uses both. Its tile fills 60.8% of the
 core against 60%, and its top misses hold at FF by 0.6 ps, so it makes no
 release. The commits after `f1ad8dd` (the clone stage's handling of a
-scan output's port buffer) change flow inputs that no sign-off run has
-used yet: `make route` there rebuilds the tile from its clone stage and
-the top from its global placement.
+scan output's port buffer, and 15 ps more hold repair at the tile chains'
+scan inputs in the flow's own mode) change flow inputs that no sign-off
+run has used yet: `make route` there rebuilds the tile from its clone
+stage and the top from its floorplan.
