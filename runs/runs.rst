@@ -207,3 +207,5 @@ channel (stopped). ``signoff_08`` is ``make signoff`` at commit
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``3d8d5af``, with the tile feedthroughs: 15 passed,
 0 failed, in about 450 s, beside the own checks of ``signoff_08``.
+It passed again at commit ``fdce2e4``, with the scan-input hold margin of
+``baabc91``: 15 passed, 0 failed, in 374 s.
