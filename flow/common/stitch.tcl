@@ -162,6 +162,75 @@ foreach inst [$block getInsts] {
 # this runs once the chains own their ports
 buffer_ports -inputs -outputs
 
+# A feedthrough is two buffers of its own: a BUFx2 at the input pin, fed
+# from the port's net beside the port buffer of the tile's own loads, and a
+# BUFx4f at the feedthrough's pin, which drives one hop of top wire to the
+# next tile (3.7 to 11.3 fF in run signoff_08). Both and the net between
+# them are kept through repair, and so is the port's net, so that neither
+# the hold buffers of the tile's own registers nor any repair buffer lies
+# on the feedthrough. The path that synthesis gave it (its assign's buffer,
+# the port buffer and the hold buffer of the stage-0 register: 164 to
+# 174 ps at SS in run signoff_08) is removed. Feeding it from the port
+# with the first buffer left free (a trial) let repair upsize that buffer
+# where it stood, and the wire to it raised the pin's capacitance from 1.7
+# to 13.7 fF.
+proc core_point {bterm} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 270)}]
+    return [list $x $y]
+}
+
+set thru_cells {}
+set thru_nets {}
+if {$level eq "ddc_tile"} {
+    set db [ord::get_db]
+    set input_master  [$db findMaster BUFx2_ASAP7_75t_L]
+    set output_master [$db findMaster BUFx4f_ASAP7_75t_L]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(.+)_thru(.*)$} [$bterm getName] -> base index]} {
+            continue
+        }
+        set source [$block findBTerm $base$index]
+        if {$source eq "NULL" || [$source getNet] eq "NULL"} {
+            error "Stitch: no input port $base$index for [$bterm getName]"
+        }
+        set port_net [$source getNet]
+        set output_buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output_buffer [$iterm getInst]
+            }
+        }
+        if {$output_buffer eq "" || ![string match BUF* [[$output_buffer getMaster] getName]]} {
+            error "Stitch: [$bterm getName] has no port buffer"
+        }
+        set old_net [[$output_buffer findITerm A] getNet]
+        [$output_buffer findITerm A] disconnect
+        remove_dead_cone $old_net
+        $output_buffer swapMaster $output_master
+        $output_buffer setLocation {*}[core_point $bterm]
+        $output_buffer setPlacementStatus PLACED
+
+        set input_buffer [odb::dbInst_create $block $input_master thru_input_$count]
+        $input_buffer setLocation {*}[core_point $source]
+        $input_buffer setPlacementStatus PLACED
+        set inner [odb::dbNet_create $block thru_$count]
+        [$input_buffer findITerm A] connect $port_net
+        [$input_buffer findITerm Y] connect $inner
+        [$output_buffer findITerm A] connect $inner
+        lappend thru_cells $input_buffer $output_buffer
+        lappend thru_nets $port_net $inner
+        incr count
+    }
+    puts "Feedthroughs given their own input and output buffers: $count"
+}
+
 # A tile output runs over 200 um of top wire to its register, so the port
 # buffers of the tile are strong ones, kept through repair once their
 # supply pins are connected
@@ -170,6 +239,9 @@ if {$level eq "ddc_tile"} {
     set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[string match *_thru* [$bterm getName]]} {
             continue
         }
         foreach iterm [[$bterm getNet] getITerms] {
@@ -182,7 +254,7 @@ if {$level eq "ddc_tile"} {
     puts "Output port buffers made BUFx12f: [llength $port_buffers]"
 }
 
-foreach net $untouchable {
+foreach net [concat $untouchable $thru_nets] {
     $net setDoNotTouch 1
 }
 
@@ -193,7 +265,7 @@ settle_strip_cells
 global_connect
 
 # global_connect passes over a cell that is marked untouchable
-foreach inst $port_buffers {
+foreach inst [concat $port_buffers $thru_cells] {
     $inst setDoNotTouch 1
 }
 

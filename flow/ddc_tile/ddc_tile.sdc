@@ -59,6 +59,10 @@ if {$sdc_mode ne "abstract"} {
 }
 set_load 60 $outputs
 
+# A feedthrough drives one hop of top wire to the next tile in its row: 3.7
+# to 11.3 fF of wire in run signoff_08, and about 1.5 fF of pin
+set_load 15 [get_ports *_thru*]
+
 # ------------------------------------------------------------------------------
 # Column, coefficient, configuration and prediction ports
 # ------------------------------------------------------------------------------
