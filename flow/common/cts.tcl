@@ -155,6 +155,171 @@ puts "Clock: $alone registers far out on a long leaf net, in $groups_made groups
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Scan chains in the order of the tree's leaves
+# ------------------------------------------------------------------------------
+
+# Placement stitched the chains by location, before the tree existed, so that
+# a link often joins registers on two leaf nets of the tree. Before hold repair
+# here, 1,100 of the 1,731 such links were within the 10 ps hold margin at FF,
+# and 2 of the 855 links inside one leaf net (record top_trials_08); the
+# routed tile of run signoff_08 held 1,109 hold buffers at scan inputs, 81 um2
+# of its outline. The chains are therefore stitched again here: the scan registers
+# are ordered leaf by leaf (the leaves in a serpentine over columns 10 um wide
+# by their centres, and within a leaf from the register nearest the last one
+# onward), and the order is cut into the same number of chains of equal
+# length, which keep their ports. A chain still never ends on a
+# synchroniser's first stage.
+proc chain_port_net {bterm} {
+    # The scan input's net behind its port buffer, or the port's own net
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+proc restitch_by_leaf {count} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves [dict create]
+    set total 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        dict lappend leaves [$clock getName] $inst
+        incr total
+    }
+
+    # Leaves in a serpentine by their centres
+    set band [expr {10.0 * $dbu}]
+    set keyed {}
+    dict for {name members} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set column [expr {int($x / $band)}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $name]
+    }
+    set ordered {}
+    set last_x 0
+    set last_y 0
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        set members [dict get $leaves [lindex $item 2]]
+        while {[llength $members] > 0} {
+            set best 0
+            set best_distance ""
+            for {set i 0} {$i < [llength $members]} {incr i} {
+                lassign [[lindex $members $i] getLocation] x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+            }
+            set inst [lindex $members $best]
+            set members [lreplace $members $best $best]
+            lassign [$inst getLocation] last_x last_y
+            lappend ordered $inst
+        }
+    }
+
+    # The scan inputs' nets, found while their port buffers still have loads
+    set in_nets {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend in_nets [chain_port_net [$block findBTerm "scan_in\[$chain\]"]]
+    }
+    foreach inst $ordered {
+        [$inst findITerm SI] disconnect
+    }
+
+    set per_chain [expr {int(ceil($total / double($count)))}]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+        set last [lindex $members end]
+        if {[string match *sync* [$last getName]] && [llength $members] > 1} {
+            set members [lreplace $members end-1 end $last [lindex $members end-1]]
+        }
+        set previous [lindex $in_nets $chain]
+        foreach inst $members {
+            [$inst findITerm SI] connect $previous
+            set previous [pin_net [$inst findITerm QN] "[$inst getName]_scan"]
+        }
+        # The scan output's kept port buffer, or the port, takes the new end
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set port_net [$scan_out getNet]
+        set port_buffer ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set port_buffer [$iterm getInst]
+            }
+        }
+        if {$port_buffer ne ""} {
+            set touch [$port_buffer isDoNotTouch]
+            $port_buffer setDoNotTouch 0
+            [$port_buffer findITerm A] disconnect
+            [$port_buffer findITerm A] connect $previous
+            $port_buffer setDoNotTouch $touch
+        } else {
+            $scan_out disconnect
+            $scan_out connect $previous
+        }
+        puts "Scan: chain $chain holds [llength $members] registers in leaf order"
+    }
+    # The old links' buffers that now drive nothing
+    set removed 0
+    set dead 1
+    while {$dead} {
+        set dead 0
+        foreach inst [$block getInsts] {
+            if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                set dead 1
+            }
+        }
+    }
+    foreach inst $ordered {
+        set previous [[$inst findITerm SI] getNet]
+        if {$previous eq "NULL"} {
+            error "Scan: [$inst getName] left without a scan input"
+        }
+    }
+    puts "Scan: [llength $ordered] registers in [dict size $leaves] leaves stitched again, $removed dead buffers removed"
+}
+
+proc pin_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+if {$level eq "ddc_tile"} {
+    restitch_by_leaf 4
+}
+
+# ------------------------------------------------------------------------------
 # Constraints with the tree
 # ------------------------------------------------------------------------------
 
