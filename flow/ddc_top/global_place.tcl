@@ -220,6 +220,122 @@ if {$level eq "ddc_top"} {
     }
     puts "Drivers of unrepeated nets given a BUFx16f: $buffered"
 
+    # A tile bus that runs over 210 um between its driver and its farthest
+    # pin gets a second BUFx16f at the facing edge of the strip that it
+    # leaves or enters, within 20 um of the channel on the side of the tile
+    # row, so that the wire over the tiles starts or ends there. In run
+    # signoff_08, 33 column-data pins of tiles 3, 6 and 7 read 321 to 597 ps
+    # of slew at SS, each at the end of 220 to 335 um from a driver beside its
+    # feeder register up to 95 um south of the channel; no net under 220 um
+    # missed. The repeaters stand in bands at the two strips' edges, spread
+    # evenly in height, and nets that stay inside 210 um keep one driver.
+    set repeat_length [expr {210 * $dbu}]
+    set band [expr {20 * $dbu}]
+    set south_top ""
+    set north_bottom ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ddc_tile"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            set south_top [expr {$south_top eq "" ? [$box yMax] : max($south_top, [$box yMax])}]
+        } else {
+            set north_bottom [expr {$north_bottom eq "" ? [$box yMin] : min($north_bottom, [$box yMin])}]
+        }
+    }
+    set channel_y [expr {($south_top + $north_bottom) / 2}]
+    set groups [dict create]
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set tile_driver [expr {[[$driver_inst getMaster] getName] eq "ddc_tile"}]
+        if {!$tile_driver && ![regexp {^BUFx(16f|24)_} [[$driver_inst getMaster] getName]]} {
+            continue
+        }
+        set farthest 0
+        set tile_pin ""
+        set strip_x ""
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+            if {[[[$iterm getInst] getMaster] getName] eq "ddc_tile"} {
+                set tile_pin [list $x $y]
+            } elseif {$tile_driver} {
+                set strip_x $x
+            }
+        }
+        if {$farthest <= $repeat_length} {
+            continue
+        }
+        # The strip edge and the tile row's side of the channel
+        if {$tile_driver} {
+            if {$strip_x eq ""} {
+                continue
+            }
+            set edge_x $strip_x
+            set row_y $driver_y
+        } else {
+            if {$tile_pin eq ""} {
+                continue
+            }
+            set edge_x $driver_x
+            set row_y [lindex $tile_pin 1]
+        }
+        if {$edge_x <= [$middle xMin]} {
+            set side west
+        } elseif {$edge_x >= [$middle xMax]} {
+            set side east
+        } else {
+            continue
+        }
+        set half [expr {$row_y < $channel_y ? "south" : "north"}]
+        dict lappend groups "$side $half" [list $net $driver $driver_y]
+    }
+    set repeated 0
+    set repeater_master [$db findMaster BUFx16f_ASAP7_75t_L]
+    dict for {group members} $groups {
+        lassign $group side half
+        set members [lsort -integer -index 2 $members]
+        set count [llength $members]
+        set x [expr {$side eq "west" ? [$middle xMin] - 2000 : [$middle xMax] + 1000}]
+        set index 0
+        foreach member $members {
+            lassign $member net driver
+            set offset [expr {round($band * ($index + 0.5) / $count)}]
+            set y [expr {$half eq "south" ? $channel_y - $offset : $channel_y + $offset}]
+            set repeater [odb::dbInst_create $block $repeater_master bus_repeater_$repeated]
+            $repeater setLocation $x $y
+            $repeater setPlacementStatus PLACED
+            set inner [odb::dbNet_create $block bus_repeater_${repeated}_in]
+            $net setDoNotTouch 0
+            $driver disconnect
+            $driver connect $inner
+            [$repeater findITerm A] connect $inner
+            [$repeater findITerm Y] connect $net
+            $net setDoNotTouch 1
+            $inner setDoNotTouch 1
+            incr index
+            incr repeated
+        }
+        puts "Tile buses over 210 um given a repeater at the $side strip's edge, $half of the channel: $count"
+    }
+
     # FLOW_DRIVER_BAND (um, off by default) moves the strong drivers of the
     # tile buses to their strip's facing edge within that distance of the
     # channel. At 40 um, setup at global routing ended at -259.4 ps on a

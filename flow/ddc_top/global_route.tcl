@@ -71,7 +71,10 @@ proc settle_and_legalise {{report {}}} {
     report_worst_slack -min
 }
 
-repair_design
+# Slew is repaired to 10% under the limit: in run signoff_08 sign-off read
+# 321 to 330 ps at SS on seven nets inside the east strip that this repair
+# had left under 320 ps on its estimate
+repair_design -slew_margin 10
 settle_and_legalise
 # Setup and hold repair alternate, each followed by a settle, until both are
 # met. Setup repair removes no buffer: in the first runs the 232 it took out

@@ -175,6 +175,31 @@ proc buffer_weak_long_drivers {} {
             continue
         }
         lassign [$inst getLocation] x y
+        # A port's buffer stands at its pin, which may lie far from every
+        # load: in run signoff_08 the reset port's buffer at 44 um drove its
+        # loads at 114 um in its own strip and 254 um on to the east strip's
+        # edge, 433.5 ps of slew at SS at the far buffer. The strong buffer
+        # of a port's net goes level with the loads in the driver's strip, or
+        # with all loads where none is there.
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
+            set near {}
+            set all {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                lappend all $load_y
+                if {($x <= $west_x && $load_x <= $west_x) || ($x >= $east_x && $load_x >= $east_x)} {
+                    lappend near $load_y
+                }
+            }
+            set ys [expr {[llength $near] > 0 ? $near : $all}]
+            if {[llength $ys] > 0} {
+                set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            }
+        }
         set touch [$net isDoNotTouch]
         $net setDoNotTouch 0
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
