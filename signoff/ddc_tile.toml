@@ -6,12 +6,22 @@ synth = "build/ddc_tile/synth.v"
 odb = "build/ddc_tile/final.odb"
 gds = "build/ddc_tile/final.gds"
 
-# Budgets against the top registers around the tile, derived in the SDC
+# Budgets against the top registers around the tile, derived in the SDC.
+# A feedthrough drives one hop of top wire to the next tile (15 fF in the
+# SDC); every other output drives up to 240 um of it (60 fF).
 [[timing.port]]
 name = "*"
 input_ns = [0.03, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
+load_ff = 15
+
+[[timing.port]]
+name = "pred_*"
+load_ff = 60
+
+[[timing.port]]
+name = "scan_out*"
 load_ff = 60
 
 [[mode]]
