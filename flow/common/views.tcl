@@ -269,10 +269,17 @@ proc settle_strip_cells {} {
 
 # Whether a cell's input comes from a crossing's capture register, directly
 # or through buffers
+# A scan input is left out: stitched by location, a crossing's launch
+# register can follow a capture register of the other direction in its
+# strip's chain, and was then taken for a capture register and moved to the
+# other strip (u_cross_east_queue_data/launch[41], whose scan input came from
+# u_cross_west_queue_read/out: setup -588 ps at global routing, record
+# top_trials_08)
 proc driven_by_capture {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] ||
+            [[$iterm getMTerm] getName] in {SI SE}} {
             continue
         }
         for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {

@@ -71,13 +71,10 @@ proc settle_and_legalise {{report {}}} {
     report_worst_slack -min
 }
 
-# Slew is repaired to the limit. A margin of 10% (for seven nets in the east
-# strip at 321 to 330 ps in run signoff_08) put 26 buffers on 13 nets
-# against 2 on 2, long nets on their M2 routes among them, whose buffers
-# settled into the strips; setup after this repair fell from -154.9 to
-# -427.2 ps and ended the stage at -489.9 ps on a queue crossing strung
-# with them (record top_trials_08)
-repair_design
+# Slew is repaired to 10% under the limit: in run signoff_08 sign-off read
+# 321 to 330 ps at SS on seven nets inside the east strip that this repair
+# had left under 320 ps on its estimate
+repair_design -slew_margin 10
 settle_and_legalise
 # Setup and hold repair alternate, each followed by a settle, until both are
 # met. Setup repair removes no buffer: in the first runs the 232 it took out
