@@ -416,15 +416,19 @@ check that ran and missed is marked as open. The findings are listed below.
        (``scripts/tile_limits.py``). The 94 inputs that a tile row shares
        pass through each tile to the next one in its row (feedthroughs,
        specification 8.2, commit ``0728102``), so no top net of them spans
-       more than one hop of about 30 um. Column data still runs from the
-       west strip to every tile. Feeding a feedthrough from its input port
-       raised the pin's capacitance eightfold and was taken back
-       (``top_trials_07``). A buffer at the far strip for each
-       net's far tile loads (record ``top_trials_06``) and bus drivers
-       moved to the channel's mouth (``top_trials_07``) were tried and not
-       kept.
-     - sign-off electrical check of run ``signoff_08``: no shared tile input
-       is over the limit, 33 column data inputs of tiles 3, 6 and 7 are
-       (item ``ddc_top:electrical``, open; 314 tile inputs in run
-       ``signoff_07``); the tile bench's feedthrough check;
-       ``scripts/tile_limits_bad.sh`` in ``make ci``
+       more than one hop of about 30 um; each feedthrough is a BUFx2 at
+       its input pin and a BUFx4f at its own pin (commit ``eaf59fc``).
+       Column data still runs from the west strip to every tile, and a bus
+       over 210 um gets a second BUFx16f at the strip's facing edge near
+       the channel (commit ``707e186``). Feeding a feedthrough from its
+       input port with its first buffer left to repair raised the pin's
+       capacitance eightfold and was taken back (``top_trials_07``). A
+       buffer at the far strip for each net's far tile loads (record
+       ``top_trials_06``) and bus drivers moved to the channel's mouth
+       (``top_trials_07``) were tried and not kept.
+     - sign-off electrical check of run ``signoff_09``: no shared tile input
+       is over the limit, 12 column data inputs of tiles 2, 3 and 7 are
+       (326 to 383 ps; item ``ddc_top:electrical``, open; 33 in run
+       ``signoff_08``, 314 tile inputs in run ``signoff_07``); the tile
+       bench's feedthrough check; ``scripts/tile_limits_bad.sh`` in
+       ``make ci``

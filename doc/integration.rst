@@ -100,7 +100,10 @@ tile's M5 straps. The 94 inputs that a tile row shares enter at the west
 end of the edge, and their feedthroughs leave 32.544 um further east in
 the same order, so that the net from a tile to the next in its row is one
 hop of about 29.5 um across the channel between them. The Liberty views
-give each feedthrough a combinational arc from its input.
+give each feedthrough a combinational arc from its input. The tile is
+closed with 15 fF on each feedthrough (that hop measured 3.7 to 11.3 fF of
+wire in run ``signoff_08``, plus the next tile's pin) and 60 fF on every
+other output.
 
 The tile was closed with a BUFx4 driving each input (its SDC), and its
 inputs drive its own cells, whose library limit is 320 ps. Inside the top
@@ -515,23 +518,24 @@ figure. The full list is kept in ``signoff/pending``.
 =================  ===================================================================  ====================
 Item               Figure                                                               Run
 =================  ===================================================================  ====================
-tile inputs        33 column data inputs of tiles 3, 6 and 7 over the 320 ps slew         ``signoff_08``
-                   limit at SS, worst 596.9 ps (``u_tile_7/col_data[15]``); the
-                   shared inputs pass through the tiles and none is over (314 tile
-                   inputs in ``signoff_07``, section 3.2)
-``top_slew``       11 other pins over the limit at SS, worst 433.5 ps, the east reset   ``signoff_08``
-                   tree's far buffer, capture registers of tile outputs and a
-                   crossing, and cells of the east strip at 321 to 330 ps
-``tile clocks``    the tiles' clock pins see 70 to 220 ps of transition at SS (427 to   ``signoff_07``
-                   470 ps in runs ``signoff_04`` and ``signoff_05``), arrivals 239 to
-                   282 ps
-top hold           -0.6 ps at FF, ``scan_in[25]`` to ``u_tile_6/scan_in[1]`` (+0.7 ps   ``signoff_08``
-                   in ``signoff_07``); the chip's ``scan_in`` paths need that margin
-tile utilization   60.8% of the tile's free core against 60%, the feedthroughs'         ``signoff_08``
-                   buffers
-``top_route``      the top's ECO stage is off: the router crashed in it after a         ``signoff_04``
-                   resize, and its plain route counted over 500,000 violations in
-                   its first pass on the routed top
+tile inputs        12 column data inputs of tiles 2, 3 and 7 over the 320 ps slew       ``signoff_09``
+                   limit at SS, 326 to 383 ps, and four other tile inputs (404.7 ps
+                   at ``u_tile_5/scan_in[0]``); the shared inputs pass through the
+                   tiles and none is over (33 column data in ``signoff_08``, 314
+                   tile inputs in ``signoff_07``, section 3.2)
+``top_slew``       11 other pins over the limit at SS, worst 498.6 ps, two capture      ``signoff_09``
+                   registers of the crossing ``u_cross_east_active_height``, five
+                   inputs of the bus repeaters and four cells in the strips
+``tile clocks``    the tiles' clock pins see 72 to 158 ps of transition at SS, read     ``signoff_09``
+                   by a probe of the flow's view, arrivals 240 to 282 ps
+top hold           -7.9 ps at FF on the crossing ``u_cross_east_active_threshold``      ``signoff_09``
+                   bit 9; the tile chains' ``scan_in`` paths pass
+top routing        3 router markers and 4 deck markers on M4 at one spot of the         ``signoff_09``
+                   clock trunk's east feed, at the west strip's edge
+``top_route``      the top's ECO stage is off: the router crashed in it after its       ``top_trials_08``
+                   route (a double free, with the other nets held), and its plain
+                   route counted over 1,300,000 violations in its first pass on the
+                   routed top
 views              the Liberty views hold no on-chip variation derate (section 11.3)    ``signoff_07``
 LEF keep-out       the top's LEF obstructs M1 to M4 over the keep-out too, so the       ``signoff_02``
                    monitor site does not show as free

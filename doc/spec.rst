@@ -562,6 +562,14 @@ Scan ports           Domain       Chains                 Count
 A top chain stays inside one strip, because a link between the strips would
 be a long wire driven by a flip-flop alone.
 
+A tile's chains are stitched by location at placement and again once its
+clock tree is built, then leaf net by leaf net of the tree: the leaves in a
+serpentine by their centres, each leaf's registers from the one nearest the
+last, and the order cut into the four chains of equal length. A link inside
+one leaf has almost no clock skew, and before hold repair 2 of 855 such
+links were within the 10 ps hold margin at FF against 1,100 of 1,731
+links between two leaves (record ``top_trials_08``).
+
 The scan shift simulation shifts a pattern through every one of the 36 chains
 at the ``shift`` period. Every link goes from a ``QN`` output to the next
 ``SI``, so a chain inverts once per flip-flop, and the simulation traces each
@@ -803,11 +811,22 @@ of these inputs then spans more than the channel's height and one hop, and
 the tiles stay identical, with the last tile's feedthroughs left open. The
 path from the launch register to the registers of tiles 3 and 7 is one
 stage with three feedthroughs in it, against the 780 ps of a stage. In run
-``signoff_08`` a feedthrough takes 164 to 174 ps at SS, as its path in the
-tile holds the port buffer and hold buffer of the tile's own stage-0
-register. The stage was the top's worst setup path at global routing
-(+45 ps) and passes at sign-off, whose worst path lies elsewhere. ``coef_write``, which has one bit for each tile, and
-``col_data`` keep their own nets from the west strip.
+``signoff_08`` a feedthrough took 164 to 174 ps at SS, as its path in the
+tile held the port buffer and hold buffer of the tile's own stage-0
+register. A feedthrough is now two buffers of its own, a BUFx2 at the input
+pin beside the port buffer of the tile's loads and a BUFx4f at the
+feedthrough pin, kept through repair with the nets between them: 97 to
+111 ps at SS in the routed tile of record ``top_trials_08``, with 1.8 to
+2.3 fF at the input pin. ``coef_write``, which has one bit for each tile,
+and ``col_data`` keep their own nets from the west strip.
+
+A tile bus whose driver and farthest pin lie over 210 um apart has a
+second BUFx16f at the facing edge of the strip that it leaves or enters,
+within 20 um of the channel on its tile row's side. These are the column
+data of the far tiles, whose drivers stand beside their feeder registers
+up to 95 um from the channel (33 of their pins read 321 to 597 ps at SS in
+run ``signoff_08``, all at the end of 220 to 335 um), and the outputs of
+the near tiles into the east strip.
 
 8.3 Port Budgets
 ----------------

@@ -55,6 +55,9 @@ top_trials_06   ddc_top   global rt.   +82.2        0           +15.0     n/a   
 top_trials_07   ddc_top   trials       n/a          n/a         n/a       n/a      n/a
 signoff_08      ddc_tile  sign-off     +149.4       0           +2.4      0        3,031.7
 signoff_08      ddc_top   sign-off     +38.3        0           -0.6      0        5,719.2
+top_trials_08   both      trials       n/a          n/a         n/a       n/a      n/a
+signoff_09      ddc_tile  sign-off     +244.9       0           +5.3      0        2,925.1
+signoff_09      ddc_top   sign-off     +20.5        0           -7.9      3        5,735.3
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -209,3 +212,14 @@ channel (stopped). ``signoff_08`` is ``make signoff`` at commit
 0 failed, in about 450 s, beside the own checks of ``signoff_08``.
 It passed again at commit ``fdce2e4``, with the scan-input hold margin of
 ``baabc91``: 15 passed, 0 failed, in 374 s.
+
+``top_trials_08`` holds the trials of the feedthroughs' own buffers and
+the tile's scan chains in leaf order (routed tile at 58.7%, 0 violations),
+the repeaters for the long tile buses (top at global routing), two
+``make signoff`` runs stopped at global and detailed routing by a launch
+register that the strip settle had moved across the die, and the ECO stage
+on the routed top of ``signoff_08`` (no ECO database). ``signoff_09`` is
+``make signoff`` in a clean clone at commit ``bbf6689``: ``SIGNOFF PASS
+ddc_tile``, ``SIGNOFF FAIL ddc_top`` on 3 router and 4 deck markers at one
+spot of the clock trunk, with slew (27 pins) and hold at FF (-7.9 ps)
+open.

@@ -9,9 +9,9 @@ whose residual is large for its neighbourhood. It is hardened on ASAP7 at a
 eight times, and `ddc_top`, which holds the tiles, the feeders, the eight
 lanes, the APB3 registers and all ten SRAMs.
 
-![ddc_top after routing](runs/signoff_08.png)
+![ddc_top after routing](runs/signoff_09.png)
 
-The picture shows the routed `ddc_top` of run `signoff_08`, at the frozen
+The picture shows the routed `ddc_top` of run `signoff_09`, at the frozen
 outline: the eight tiles in two rows, the SRAMs at the west and east edges,
 and the strips of top logic beside them, with its LVT, RVT and SLVT cells in
 three colours.
@@ -31,22 +31,25 @@ each tile feedthroughs for the 94 inputs that a tile row shares, so that
 the top chains them from tile to tile (`0728102`, for the tile inputs'
 slew, review C11).
 
-- Run `signoff_08` (`make signoff` at commit `f1ad8dd`, on databases
-  built for the same inputs by content key; record `runs/signoff_08.rst`)
-  is the latest: `SIGNOFF PASS ddc_tile` and `SIGNOFF FAIL ddc_top` with
-  27 checks passed. Slew is open with 44 pins over 320 ps at SS against
-  328 in `signoff_07`: no shared tile input is over, 33 are column data
-  of the far tiles, whose bus drivers stand near the row-delay SRAMs up to
-  90 um from the channel, and 11 are other long nets. Hold at FF misses by
-  0.6 ps at one tile chain's scan input (`ddc_top:slack`, entered in
-  `signoff/pending` after the run). Setup passes with +38.3 ps at SS, and
-  DRC, LVS, routing, IR drop (1.48%), clocks, crossings, power and the
-  benches pass.
-- The own checks of that run pass flat timing at every corner (hold
-  +1.1 ps at FF, -7.5 ps in `signoff_07`), scan flush, the four-state
-  reset, Vt share, stage balance and the clock report, and fail the
-  tile's utilization, 60.8% against 60%, since the feedthroughs add
-  buffers inside the frozen outline (`tile_utilization`).
+- Run `signoff_09` (`make signoff` in a clean clone at commit `bbf6689`,
+  from synthesis; record `runs/signoff_09.rst`) is the latest:
+  `SIGNOFF PASS ddc_tile` and `SIGNOFF FAIL ddc_top`. Slew is open with
+  27 pins over 320 ps at SS against 44 in `signoff_08` (12 column data of
+  tiles 2, 3 and 7, up to 383 ps, two capture registers of a crossing at
+  456 and 499 ps, five inputs of the new bus repeaters, four tile inputs
+  and four others). Hold at FF misses by 7.9 ps at one crossing's capture
+  register, and detailed routing left 3 markers (`Rect Only` on M4) on the
+  clock trunk's east feed at the west strip's edge, which fail sign-off's
+  routing check. Setup, DRC deck, LVS, IR drop, clocks, crossings, power,
+  the benches, gate-level simulation and mutants pass.
+- The tile fills 58.7% of its core (60.8% in `signoff_08`): each
+  feedthrough is now two buffers of its own (97 to 111 ps at SS against
+  171 to 189), and its scan chains are stitched again in the order of the
+  clock tree's leaves, which took its hold buffers from 1,567 to 362. Of
+  the run's own checks, floorplan, Vt share, stage balance, scan flush,
+  four-state reset and the clock report pass; flat timing fails hold at
+  FF by 7.9 ps on the same crossing and by up to 1.2 ps at one scan input
+  inside four tiles (figures in the record).
 - Release 1.0 rests on run `signoff_07`: `SIGNOFF PASS ddc_tile`,
   `SIGNOFF OPEN ddc_top` with 328 slew pins open, and flat timing missing
   hold at FF by 7.5 ps at 24 scan inputs inside tiles 1 and 5.
@@ -54,31 +57,31 @@ slew, review C11).
 Every open item, with its figure, is in `signoff/pending`.
 
 The table below gives each target of the specification against its
-measured figure, with the run that gave it. Run `signoff_08` is at commit
-`f1ad8dd`, run `signoff_07` at commit `2aad027` (sign-off at `4698709`,
+measured figure, with the run that gave it. Run `signoff_09` is at commit
+`bbf6689`, run `signoff_08` at commit `f1ad8dd`, run `signoff_07` at commit `2aad027` (sign-off at `4698709`,
 own checks at `5e5a7c7`, which change no input of a flow stage), and
 `tile_route_05` at commit `6184ac4`.
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +149.4 ps (a feedthrough between the port budgets); top +38.3 ps, both modes, every corner | `signoff_08` (sign-off) |
-| Hold at FF | 8 ps uncertainty | tile +2.4 ps; top -0.6 ps at FF (`scan_in[25]` to `u_tile_6/scan_in[1]`, open), +0.7 ps in `signoff_07` | `signoff_08` (sign-off) |
-| Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_08` (sign-off bench) |
+| Compute clock, setup at SS | 1.0 GHz | tile +244.9 ps; top +20.5 ps, both modes, every corner | `signoff_09` (sign-off) |
+| Hold at FF | 8 ps uncertainty | tile +5.3 ps; top -7.9 ps at FF (`u_cross_east_active_threshold` bit 9, open), -0.6 ps in `signoff_08` | `signoff_09` (sign-off) |
+| Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_09` (sign-off bench) |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
-| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels; tile without survivors, top with four, listed in `signoff/pending` | `signoff_08` (sign-off function checks) |
-| Tile cells | 18,000 planned, 27,000 allowed | 18,291 synthesized, 20,454 placed | `signoff_08` |
-| Top cells | 30,000 planned, 45,000 allowed | 31,309 synthesized, 39,541 placed (sign-off's count of placed cells) | `signoff_08` |
-| SLVT share | <= 28% | tile 10.5%; top 0.5% | `signoff_08` |
-| Tile utilization | 60% | 60.8% of the core without fill and taps (`make check-floorplan`, open; 59.5% in `signoff_07`) | `signoff_08` |
-| Die area | tile <= 5,313 um2, top <= 72,954 um2 | 5,312.8 um2; 72,953 um2 | `signoff_08` |
+| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels; tile without survivors, top with four, listed in `signoff/pending` | `signoff_09` (sign-off function checks) |
+| Tile cells | 18,000 planned, 27,000 allowed | 18,291 synthesized, 19,180 placed | `signoff_09` |
+| Top cells | 30,000 planned, 45,000 allowed | 31,309 synthesized, 39,298 placed (sign-off's count of placed cells) | `signoff_09` |
+| SLVT share | <= 28% | tile 11.4%; top 0.5% | `signoff_09` (`make check-vt`) |
+| Tile utilization | 60% | 58.7% of the core without fill and taps (`make check-floorplan`; 60.8% in `signoff_08`) | `signoff_09` |
+| Die area | tile <= 5,313 um2, top <= 72,954 um2 | 5,312.8 um2; 72,953 um2 | `signoff_09` |
 | Channels | <= 10 um | 9.99 um, every tile pin on the top's tracks | floorplan check on the top of `top_route_11` |
-| Stage balance | within 120 ps, routed tile | 39.9 ps | `signoff_08` (`make stage-slack`) |
-| Static IR drop | 0.75% tile, 1.75% top | tile 0.42%; top 1.48% (10.4 mV) | `signoff_08` |
-| Clock slew | 60 ps at TT | tile 33.3 ps; top 43.9 ps | `signoff_08` |
-| Port skew | 50 ps | tile 27.5 ps at SS; top 27.0 ps at SS | `signoff_08` |
-| Slew | 320 ps | tile passes; top 44 pins over at SS, worst 596.9 ps, 33 of them far column data (open; 328 in `signoff_07`) | `signoff_08` |
-| DRC, LVS | no error | both levels pass | `signoff_08` |
-| Flat timing (own check) | every corner, both modes | passes: setup +38.3 ps at SS, hold +1.1 ps at FF (-7.5 ps in `signoff_07`) | `signoff_08` (`make flat-timing`) |
+| Stage balance | within 120 ps, routed tile | 49.6 ps | `signoff_09` (`make stage-slack`) |
+| Static IR drop | 0.75% tile, 1.75% top | tile 0.30%; top 1.48% (10.4 mV) | `signoff_09` |
+| Clock slew | 60 ps at TT | tile 33.0 ps; top 57.9 ps | `signoff_09` |
+| Port skew | 50 ps | tile 21.5 ps; top 25.9 ps | `signoff_09` |
+| Slew | 320 ps | tile passes; top 27 pins over at SS, worst 498.6 ps (open; 44 in `signoff_08`) | `signoff_09` |
+| DRC, LVS | no error | tile passes; top LVS passes, 3 router markers and 4 deck markers at one spot of the clock trunk (open) | `signoff_09` |
+| Flat timing (own check) | every corner, both modes | fails: setup +20.5 ps at SS, hold -7.9 ps at FF on one crossing and -1.2 ps inside tile 5 (open; +1.1 ps in `signoff_08`) | `signoff_09` (`make flat-timing`) |
 
 ## Release 1.0
 
@@ -118,10 +121,8 @@ through `.ci/run` at the release commit from a fresh clone with an empty
 
 After the release, commit `5e17cd6` makes every INVx1 that drives 70 um or
 more an INVx3 at the top's global routing, and commit `0728102` adds the
-tile feedthroughs; run `signoff_08` uses both. Its tile fills 60.8% of the
-core against 60%, and its top misses hold at FF by 0.6 ps, so it makes no
-release. The commits after `f1ad8dd` (the clone stage's handling of a
-scan output's port buffer, and 15 ps more hold repair at the tile chains'
-scan inputs in the flow's own mode) change flow inputs that no sign-off
-run has used yet: `make route` there rebuilds the tile from its clone
-stage and the top from its floorplan.
+tile feedthroughs; run `signoff_08` uses both. Run `signoff_09` adds the
+feedthroughs' own buffers, the tile's scan chains in leaf order, the bus
+repeaters at the strips' edges and the strip settle's fix (commits
+`eaf59fc` to `bbf6689`). Neither run makes a release: the top fails
+sign-off.
