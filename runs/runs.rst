@@ -223,3 +223,7 @@ on the routed top of ``signoff_08`` (no ECO database). ``signoff_09`` is
 ddc_tile``, ``SIGNOFF FAIL ddc_top`` on 3 router and 4 deck markers at one
 spot of the clock trunk, with slew (27 pins) and hold at FF (-7.9 ps)
 open.
+
+``make ci`` ran from a fresh clone with an empty ``HOME`` through
+``.ci/run`` at commit ``b5610b3``: 15 passed, 0 failed, in 565 s,
+beside the own checks of ``signoff_09`` on the same cores.
