@@ -8,8 +8,11 @@ run. The own checks ran beside sign-off, in the same clone, on cores 8
 to 14 at 7 threads (``make check-floorplan check-vt stage-slack reset-x
 clock-report scan-flush flat-timing``, logs under
 ``build/own_parallel``), so that they finished sooner; the
-script began them again after sign-off, and that second pass was stopped
-before its end, so the figures below are those of the first.
+script began them again after sign-off; that second pass passed the
+floorplan, Vt share and stage balance steps and was stopped in its scan
+flush, so the figures below are those of the first. The script's summary
+(``build/signoff_run/results.txt``) reads: flow, bumps and the tile's
+sign-off PASS, the top's sign-off FAIL (1,381 s).
 
 The changes against run ``signoff_08`` (commit ``f1ad8dd``), each tried
 first in record ``top_trials_08``:
