@@ -38,10 +38,14 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 100 {*}$repair_options
-# Hold is repaired to 8 ps, which extraction left at 5.8 ps in run
-# signoff_02. A 12 ps margin took 186 more hold buffers and 14 um2, which
-# the frozen outline's 60% does not hold (record tile_route_04).
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+# Hold is repaired to 12 ps. Extraction took 2.7 ps of an 8 ps margin in
+# run signoff_09 (+5.3 ps at FF), and inside the top the tiles whose clock
+# pins saw the slowest transitions lost up to 6.5 ps more at their scan
+# inputs (flat timing of that run: -1.2 ps at stage00_coef_word[1]/SI in
+# tile 5). A 12 ps margin had taken 186 more hold buffers and 14 um2 when
+# the tile held 1,567 of them (record tile_route_04); with the chains
+# stitched by clock leaf the tile holds 362.
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30
 
 # Moved and new cells are legalised and only their nets routed again
 global_route -start_incremental

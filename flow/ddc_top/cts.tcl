@@ -44,7 +44,7 @@ puts "Clock: [llength $sram_pins] SRAM clock pins held off the tree"
 # sinks starts with a chain of delay buffers, whose lengths are set once the
 # trees are built so that all groups are clocked together (see Balance).
 set delay_master BUFx4_ASAP7_75t_L
-set first_stages [dict create tiles_west 6 tiles_east 0 west 6 east 2]
+set first_stages [dict create tiles_west_near 7 tiles_west_far 6 tiles_east_far 0 tiles_east_near 1 west 6 east 2]
 
 # A netlist has one name space for nets and instances, so a name that the
 # other kind already holds is refused (the netlist of run top_route_04 had
@@ -111,7 +111,26 @@ if {$level eq "ddc_top"} {
     # Sinks of clk by place
     set clock_port [$block findBTerm clk]
     set clock_net  [$clock_port getNet]
-    set sinks [dict create west {} east {} tiles_west {} tiles_east {}]
+    # Each half of the tile array has two tile groups, the column next to
+    # its strip (near) and the column beyond it (far), each with its own
+    # driver: with one driver for both, the far column's clock pins saw 134
+    # to 158 ps of transition at SS in run signoff_09 (72 to 102 ps at the
+    # near column), and inside the top those tiles lost up to 6.5 ps of hold
+    # at their scan inputs against the tile alone
+    set sinks [dict create west {} east {} tiles_west_near {} tiles_west_far {} tiles_east_far {} tiles_east_near {}]
+    set tile_centres {}
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "ddc_tile"} {
+            lappend tile_centres [expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]
+        }
+    }
+    set columns [lsort -integer -unique $tile_centres]
+    if {[llength $columns] != 4} {
+        error "Clock: [llength $columns] tile columns, the trunk is built for four"
+    }
+    set column_group [dict create [lindex $columns 0] tiles_west_near [lindex $columns 1] tiles_west_far \
+                                  [lindex $columns 2] tiles_east_far  [lindex $columns 3] tiles_east_near]
     foreach iterm [$clock_net getITerms] {
         set inst [$iterm getInst]
         set x [lindex [$inst getLocation] 0]
@@ -120,7 +139,7 @@ if {$level eq "ddc_top"} {
             # column joined the west half, whose driver then fed six clock
             # pins up to 162 um away (run signoff_05)
             set centre [expr {$x + [[$inst getMaster] getWidth] / 2}]
-            dict lappend sinks [expr {$centre < $die_middle ? "tiles_west" : "tiles_east"}] $iterm
+            dict lappend sinks [dict get $column_group $centre] $iterm
         } elseif {$x < $west_x} {
             dict lappend sinks west $iterm
         } else {
@@ -147,18 +166,24 @@ if {$level eq "ddc_top"} {
         [buffer_pin $branch out] connect $branch_net($side)
     }
 
-    # Each half of the channel has its own driver at the strip edge beside it,
+    # Each half of the channel has its own drivers at the strip edge beside it,
     # since one wire along the whole channel spread the tiles' clocks by
-    # more than 300 ps
+    # more than 300 ps, and each tile column of that half its own driver
+    # there, one above the other
     foreach side {west east} edge_x [list [expr {$west_x - 4 * $dbu}] [expr {$east_x + 3 * $dbu}]] {
-        set tile_driver [new_buffer clk_tile_${side}_root BUFx16f_ASAP7_75t_L $edge_x $channel_y]
-        set tile_net [new_net clk_tiles_$side]
-        [buffer_pin $tile_driver in] connect $branch_net($side)
-        [buffer_pin $tile_driver out] connect $tile_net
-        foreach iterm [dict get $sinks tiles_$side] {
-            $iterm connect $tile_net
+        foreach reach {near far} offset {-1 1} {
+            set group tiles_${side}_$reach
+            set tile_driver [new_buffer clk_tile_${side}_${reach}_root BUFx16f_ASAP7_75t_L $edge_x \
+                [expr {$channel_y + $offset * $dbu}]]
+            set tile_net [new_net clk_tiles_${side}_$reach]
+            [buffer_pin $tile_driver in] connect $branch_net($side)
+            [buffer_pin $tile_driver out] connect $tile_net
+            foreach iterm [dict get $sinks $group] {
+                $iterm connect $tile_net
+            }
+            dict set chains $group [list [buffer_pin $tile_driver in] 0 [dict get $branch_x $side] \
+                [expr {$channel_y + (2 + ($reach eq "far" ? 2 : 0)) * $dbu}]]
         }
-        dict set chains tiles_$side [list [buffer_pin $tile_driver in] 0 [dict get $branch_x $side] [expr {$channel_y + 2 * $dbu}]]
     }
 
     # A strip's tree starts at a buffer at the middle of its registers
@@ -185,9 +210,10 @@ if {$level eq "ddc_top"} {
             add_delay_stage $group
         }
     }
-    puts [format "Clock: trunk to %d west, %d east and %d + %d tile clock pins" \
+    puts [format "Clock: trunk to %d west, %d east and %d + %d + %d + %d tile clock pins" \
         [llength [dict get $sinks west]] [llength [dict get $sinks east]] \
-        [llength [dict get $sinks tiles_west]] [llength [dict get $sinks tiles_east]]]
+        [llength [dict get $sinks tiles_west_near]] [llength [dict get $sinks tiles_west_far]] \
+        [llength [dict get $sinks tiles_east_far]] [llength [dict get $sinks tiles_east_near]]]
 
     # pclk and every gated branch get trees of their own
     lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
@@ -233,11 +259,15 @@ clock_tree_synthesis \
 # neighbours away; sign-off's extraction reads the wire at its layer's
 # minimum-width resistance whatever its width (3,452 ohm for 248 um of M6 in
 # run signoff_05, 11.9 ohm/um), so the balance below counts it at that rate.
+# The rule covers M6 and M7 only, where the feed crosses the tiles. On M4 and
+# M5 its wide end at the repair buffer in the west strip's edge left the
+# routing and the deck with markers that detailed routing could not clear
+# (Rect Only on M4, M4.AUX.3 and M4.W.3 at 36.6, 110.7 um, run signoff_09).
 if {$level eq "ddc_top"} {
     set east_feed [[[$block findInst clk_branch_east_buf] findITerm A] getNet]
     create_ndr -name clk_trunk_wide \
-        -width   {M4 0.12  M5 0.12  M6 0.16  M7 0.16} \
-        -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+        -width   {M6 0.16  M7 0.16} \
+        -spacing {M6 0.072 M7 0.072}
     assign_ndr -ndr clk_trunk_wide -net [$east_feed getName]
     puts "Clock: [$east_feed getName] to the east branch takes the wide rule"
 }
@@ -456,14 +486,16 @@ proc group_arrivals {} {
     global sinks tile_latency west_x east_x east_shift
     set block [ord::get_db_block]
     set arrivals [dict create]
-    foreach side {west east} {
+    foreach group {tiles_west_near tiles_west_far tiles_east_far tiles_east_near} {
         set pins {}
-        foreach iterm [dict get $sinks tiles_$side] {
+        foreach iterm [dict get $sinks $group] {
             lappend pins [get_pins [[$iterm getInst] getName]/clk]
         }
-        dict set arrivals tiles_$side [expr {[mean_arrival $pins] + $tile_latency}]
+        dict set arrivals $group [expr {[mean_arrival $pins] + $tile_latency}]
     }
-    dict set arrivals tiles_east [expr {[dict get $arrivals tiles_east] + $east_shift}]
+    foreach group {tiles_east_far tiles_east_near} {
+        dict set arrivals $group [expr {[dict get $arrivals $group] + $east_shift}]
+    }
     # Registers of clk only, as the SDC's port budgets count them; the APB
     # registers in the west strip are on pclk
     set strip_pins [dict create west {} east {}]

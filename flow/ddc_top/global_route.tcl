@@ -117,22 +117,35 @@ for {set round 1} {$round <= 3} {incr round} {
 # buffers took hold from +8.0 to -29.3 ps. Hold is repaired once more with
 # every long net closed to it, so that its buffers go ahead of the strong
 # ones, in the strip, and no weak buffer comes to drive a long net again.
+#
+# The settle after that hold repair can move a hold buffer from beside a far
+# pin into its strip, so that it drives a long net after all: in run
+# signoff_09 three BUFx2 hold buffers drove 116 to 231 um to tile pins (366
+# to 405 ps of slew at SS). Strong buffers and the hold repair behind them
+# therefore alternate until no weak driver of a long net is left, three
+# rounds at most.
 buffer_weak_long_drivers
 split_far_loads
 upsize_weak_inverters
 settle_and_legalise
-if {[sta::worst_slack_cmd min] < 0.0} {
-    set closed {}
-    foreach name [long_nets] {
-        set net [$block findNet $name]
-        if {![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend closed $net
+for {set round 1} {$round <= 3} {incr round} {
+    if {[sta::worst_slack_cmd min] < 0.0} {
+        set closed {}
+        foreach name [long_nets] {
+            set net [$block findNet $name]
+            if {![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend closed $net
+            }
         }
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+        foreach net $closed {
+            $net setDoNotTouch 0
+        }
+        settle_and_legalise
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-    foreach net $closed {
-        $net setDoNotTouch 0
+    if {[buffer_weak_long_drivers] == 0} {
+        break
     }
     settle_and_legalise
 }
@@ -144,12 +157,44 @@ if {[sta::worst_slack_cmd min] < 0.0} {
 # 339 ps) and by 7.4 ps at SS on two tile outputs. Each such endpoint on an
 # untouchable net gets a BUFx2 beside its pin, fed by the long net, and the
 # hold repair then adds what the short net after it needs.
+#
+# Hold here reads each long net on its route of this stage, mostly M2 and M3,
+# whose wire delay the lifted route on M6 loses: the crossing
+# u_cross_east_active_threshold/launch[9] passed this stage with the rest
+# and sign-off read -7.9 ps at FF on it (run signoff_09), with 30.5 ps of
+# wire on 245 um of M6. An endpoint's slack is therefore judged with the
+# long net's present wire delay at the fast corner replaced by an estimate of
+# the lifted one, 0.2 r c L^2 at M6's rates over the net's half perimeter
+# (25 ps for 245 um, under the 30.5 that sign-off read, so that the estimate
+# errs towards more delay added).
+set ::capture_correction [dict create]
+proc lifted_correction {pin} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        return 0.0
+    }
+    set wire [expr {min([get_property $pin arrival_min_rise] - [get_property $driver arrival_min_rise], \
+                        [get_property $pin arrival_min_fall] - [get_property $driver arrival_min_fall])}]
+    set box [[sta::sta_to_db_net $net] getTermBBox]
+    set length [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    set lifted [expr {0.2 * 1.18619e-02 * 1.76146e-01 * $length * $length}]
+    return [expr {max(0.0, $wire - $lifted)}]
+}
+
 proc capture_hold_buffers {margin} {
     set block [ord::get_db_block]
-    set added 0
-    foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+
+    # Endpoints and slacks first, since any later query or edit invalidates
+    # the path ends
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin + 300}] \
                           -group_path_count 100000 -endpoint_path_count 1] {
-        set pin [$path_end pin]
+        lappend ends [list [$path_end pin] [get_property $path_end slack]]
+    }
+    set candidates {}
+    foreach end $ends {
+        lassign $end pin slack
         set name [get_full_name $pin]
         set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
         if {$iterm eq "NULL"} {
@@ -163,6 +208,15 @@ proc capture_hold_buffers {margin} {
         if {![[[$iterm getInst] getMaster] isCore]} {
             continue
         }
+        set correction [lifted_correction $pin]
+        if {$slack - $correction < $margin} {
+            lappend candidates [list $pin $name $iterm $correction]
+        }
+    }
+
+    set added 0
+    foreach candidate $candidates {
+        lassign $candidate pin name iterm correction
         set net [$iterm getNet]
         lassign [[$iterm getInst] getLocation] x y
         $net setDoNotTouch 0
@@ -171,6 +225,7 @@ proc capture_hold_buffers {margin} {
             -buffer_name capture_hold_$added -net_name capture_hold_${added}_net
         $net setDoNotTouch 1
         lappend ::capture_pins $pin
+        dict set ::capture_correction $name $correction
         incr added
     }
     puts "Hold at the ends of untouchable nets: $added capture pins given a BUFx2"
@@ -180,9 +235,11 @@ proc capture_hold_buffers {margin} {
 # their M2 routes, slower than the M6 that they take once lifted, and on the
 # crossings hold fell by 21 ps (run signoff_04, +8.3 to -13.1 ps at FF) and
 # 29 ps (run signoff_05, +14.7 to -14.0 ps) from this stage to sign-off.
-# Every endpoint of an untouchable net within 45 ps of hold gets its BUFx2,
-# and then one more BUFx2 ahead of its pin in each round while it stays
-# within that margin, up to four rounds. Hold repair itself cannot be held to
+# The lifted estimate above stands in for that loss, so the margin is 20 ps,
+# the stage's own 15 and 5 for the estimate (45 ps without the estimate
+# up to run signoff_09). Every endpoint of an untouchable net within it
+# gets its BUFx2, and then one more BUFx2 ahead of its pin in each round
+# while it stays within that margin, up to four rounds. Hold repair itself cannot be held to
 # these pins: with every other net closed it found the worst endpoint
 # unrepairable and stopped without a change (a trial of this stage).
 proc pad_capture_hold {margin} {
@@ -195,7 +252,8 @@ proc pad_capture_hold {margin} {
             if {[llength $path] == 0} {
                 error "Hold at the ends of untouchable nets: no hold path to [get_full_name $pin]"
             }
-            if {[get_property $path slack] < $margin} {
+            set correction [dict get $::capture_correction [get_full_name $pin]]
+            if {[get_property $path slack] - $correction < $margin} {
                 lappend short $pin
             }
         }
@@ -214,7 +272,7 @@ proc pad_capture_hold {margin} {
     }
     puts "Hold at the ends of untouchable nets: $added more BUFx2 ahead of capture pins"
 }
-set capture_margin 45
+set capture_margin 20
 set ::capture_pins {}
 if {[capture_hold_buffers $capture_margin] > 0} {
     settle_and_legalise
@@ -240,7 +298,10 @@ global_connect
 # router alone, the rules made its first pass five times slower, with 14,169
 # markers at 30% against 2,600 (trial record top_trials_05). Twice the
 # spacing on M6 alone for the nets of 200 um or more, after that session, is
-# an option (FLOW_LONG_SPACING, long_nets.tcl), off by default.
+# an option (FLOW_LONG_SPACING, long_nets.tcl), off by default. Alternate
+# M6 tracks over the tiles are closed instead, ahead of the session, so that
+# the long nets there keep a free track between them (long_nets.tcl).
+thin_long_net_tracks
 lift_long_nets $folder
 
 write_guides $folder/global_route.guide

@@ -132,6 +132,15 @@ proc strip_edges {} {
     return [list [$middle xMin] [$middle xMax]]
 }
 
+proc buffer_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "Long nets: [$inst getName] has no output"
+}
+
 proc buffer_weak_long_drivers {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -199,6 +208,7 @@ proc buffer_weak_long_drivers {} {
             if {[llength $ys] > 0} {
                 set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
             }
+            set port_buffer $inst
         }
         set touch [$net isDoNotTouch]
         $net setDoNotTouch 0
@@ -206,9 +216,27 @@ proc buffer_weak_long_drivers {} {
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name long_driver_$added -net_name long_driver_${added}_net
         $net setDoNotTouch $touch
+
+        # The port's own buffer then drives the wire from the pin to the
+        # strong buffer, so a second strong buffer goes beside it: in run
+        # signoff_09 two BUFx2 port buffers at the top edge drove 214 um of
+        # M5 to their strong buffers level with the loads at the bottom
+        # (320.2 and 298.5 ps of slew at SS)
+        if {[info exists port_buffer]} {
+            lassign [$port_buffer getLocation] port_x port_y
+            set wire [[buffer_output $port_buffer] getNet]
+            set box [$wire getTermBBox]
+            if {[$box dx] + [$box dy] >= 60 * $dbu} {
+                insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$wire getName]] \
+                    -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]] \
+                    -buffer_name long_driver_${added}_port -net_name long_driver_${added}_port_net
+            }
+            unset port_buffer
+        }
         incr added
     }
     puts "Long nets: $added weak drivers given a strong buffer"
+    return $added
 }
 
 # A long net with loads in both strips (a reset, test_mode) has the far
@@ -434,6 +462,78 @@ proc space_long_nets {nets {threshold 200.0}} {
         }
     }
     puts "Long nets: $spaced of them take twice the spacing on M6"
+}
+
+# Over the tiles every other M6 track is closed by a routing obstruction of
+# the track's wire width, so that no two wires there run side by side. In
+# run signoff_09 the long nets over the tiles had a median of 53% of their
+# capacitance to their neighbours (sign-off's extraction at SS, 430 nets):
+# the crossing u_cross_east_active_height/launch[9] (259 um of M6, 3,672 ohm)
+# had 66.5 fF, 55.1 fF of it to the nets beside it, and 498.6 ps of slew,
+# while u_cross_east_active_threshold/launch[9] (245 um of M6, 3,224 ohm) had
+# no neighbour, 24.6 fF and 1.1 fF of coupling. Of the 340 long nets that a
+# BUFx16f drives, those under 35 fF read at most 197 ps, those over 55 fF up
+# to 499. An obstruction is no metal, so it adds no capacitance, and with
+# wires on alternate tracks the spacing rule keeps a free track between
+# them. The long nets' session sees the obstructions and spreads the nets
+# over half the tracks (at most six long nets in a gcell row of 15 tracks
+# in run signoff_09, against about seven open now). The obstructions stay in
+# the database, so that every later routing step keeps to them.
+proc thin_long_net_tracks {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set layer [$tech findLayer M6]
+    set half [expr {[$layer getWidth] / 2}]
+    set grid ""
+    foreach track_grid [$block getTrackGrids] {
+        if {[[$track_grid getTechLayer] getName] eq "M6"} {
+            set grid $track_grid
+        }
+    }
+    if {$grid eq ""} {
+        error "Long nets: no M6 track grid"
+    }
+    set tracks [$grid getGridY]
+    # The tile rows, each a band from the array's west edge to its east edge
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ddc_tile"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set key [$box yMin]
+        if {[dict exists $rows $key]} {
+            lassign [dict get $rows $key] x0 y0 x1 y1
+            dict set rows $key [list [expr {min($x0, [$box xMin])}] $y0 [expr {max($x1, [$box xMax])}] $y1]
+        } else {
+            dict set rows $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[dict size $rows] == 0} {
+        error "Long nets: no tile rows to thin the tracks over"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set closed 0
+    dict for {key band} $rows {
+        lassign $band x0 y0 x1 y1
+        # A micron clear of the band's edges, where the nets climb to the
+        # tile pins beside the channel
+        set low  [expr {$y0 + $dbu}]
+        set high [expr {$y1 - $dbu}]
+        set index 0
+        foreach y $tracks {
+            if {$y - $half < $low || $y + $half > $high} {
+                continue
+            }
+            if {$index % 2 == 1} {
+                odb::dbObstruction_create $block $layer $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]
+                incr closed
+            }
+            incr index
+        }
+    }
+    puts "Long nets: $closed M6 tracks closed over [dict size $rows] tile rows"
+    return $closed
 }
 
 # ------------------------------------------------------------------------------
