@@ -249,27 +249,22 @@ clock_tree_synthesis \
     {*}$tree_options
 
 # ------------------------------------------------------------------------------
-# Wide trunk
+# East feed
 # ------------------------------------------------------------------------------
 
 # The east branch is fed over the tiles by one net of about 260 um with no row
-# to repeat it in. At minimum width, global routing estimated 256 ps on it at
-# SS and extraction read 7,184 ohm (221 ps at FF), against 95 ps from
-# placement, so the strips parted by the corners. The wide rule keeps its
-# neighbours away; sign-off's extraction reads the wire at its layer's
-# minimum-width resistance whatever its width (3,452 ohm for 248 um of M6 in
-# run signoff_05, 11.9 ohm/um), so the balance below counts it at that rate.
-# The rule covers M6 and M7 only, where the feed crosses the tiles. On M4 and
-# M5 its wide end at the repair buffer in the west strip's edge left the
-# routing and the deck with markers that detailed routing could not clear
-# (Rect Only on M4, M4.AUX.3 and M4.W.3 at 36.6, 110.7 um, run signoff_09).
+# to repeat it in. It is lifted to M6 and M7 with the long nets, where every
+# other M6 track over the tiles is closed, so it keeps the minimum width and
+# has no wire on the next track. Sign-off's extraction reads a wire at its
+# layer's minimum-width resistance whatever its width (3,452 ohm for 248 um of
+# M6 in run signoff_05, 11.9 ohm/um), and the balance below counts it at that
+# rate. The wide rule that it had up to run signoff_09 is gone: its wide M4
+# end at the repair buffer in the west strip's edge left markers that
+# detailed routing could not clear (Rect Only on M4, M4.AUX.3 and M4.W.3 at
+# 36.6, 110.7 um), and over the thinned tracks a wide wire has no room.
 if {$level eq "ddc_top"} {
     set east_feed [[[$block findInst clk_branch_east_buf] findITerm A] getNet]
-    create_ndr -name clk_trunk_wide \
-        -width   {M6 0.16  M7 0.16} \
-        -spacing {M6 0.072 M7 0.072}
-    assign_ndr -ndr clk_trunk_wide -net [$east_feed getName]
-    puts "Clock: [$east_feed getName] to the east branch takes the wide rule"
+    puts "Clock: [$east_feed getName] feeds the east branch"
 }
 
 # ------------------------------------------------------------------------------
@@ -454,8 +449,8 @@ proc mean_arrival {pins} {
 # delay is measured once more at the rate of M6, where the long nets' routing
 # session takes it (long_nets.tcl), and the difference is added to every
 # group behind the east branch. The rate is M6's at minimum width, as
-# sign-off's extraction reads it: counted at the wide rule's width (a fifth of
-# that), the feed was put at 77 ps at SS in run signoff_05, sign-off read
+# sign-off's extraction reads it: counted at the width of the wide rule that
+# it then had (a fifth of that), the feed was put at 77 ps at SS in run signoff_05, sign-off read
 # 120 ps, and the east strip's registers were clocked 66 ps after the west
 # strip's at FF, which the crossings' hold misses came from.
 proc east_feed_delay {} {

@@ -63,7 +63,7 @@ proc long_nets {{threshold 150.0}} {
 # routed trial of records top_trials_03 it ran 252 um there at minimum width
 # (8,065 ohm extracted), and the east strip's clock came about 100 ps later
 # than the tree's balance had allowed for. Lifted with the long nets, the
-# feed takes its wide rule on M6 and M7. The tile clock pins' nets are found
+# feed runs on M6 and M7. The tile clock pins' nets are found
 # from the pins up through any buffers to the channel's drivers: the tree's
 # repair had put a BUFx24 behind the west driver in run signoff_05, so the
 # driver's own net was one short hop, the net to six tile clock pins was left
