@@ -299,10 +299,10 @@ global_connect
 # markers at 30% against 2,600 (trial record top_trials_05). Twice the
 # spacing on M6 alone for the nets of 200 um or more, after that session, is
 # an option (FLOW_LONG_SPACING, long_nets.tcl), off by default. Alternate
-# M6 tracks over the tiles are closed instead, ahead of the session, so that
+# M6 tracks over the tiles are closed instead, after the session, so that
 # the long nets there keep a free track between them (long_nets.tcl).
-thin_long_net_tracks
 lift_long_nets $folder
+thin_long_net_tracks
 
 write_guides $folder/global_route.guide
 write_db $folder/global_route.odb

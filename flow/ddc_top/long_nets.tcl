@@ -475,26 +475,13 @@ proc space_long_nets {nets {threshold 200.0}} {
 # BUFx16f drives, those under 35 fF read at most 197 ps, those over 55 fF up
 # to 499. An obstruction is no metal, so it adds no capacitance, and with
 # wires on alternate tracks the spacing rule keeps a free track between
-# them. The long nets' session sees the obstructions and spreads the nets
-# over half the tracks (at most six long nets in a gcell row of 15 tracks
-# in run signoff_09, against about seven open now). The obstructions stay in
-# the database, so that every later routing step keeps to them.
-proc thin_long_net_tracks {} {
+# them. The global router counts a gcell with such obstructions as having
+# no M6 track at all (a trial gave 65,269 overflow), so the long nets'
+# session sees half of M6 over the tile rows by a region adjustment instead,
+# and the obstructions go in after it, for detailed routing and every later
+# step.
+proc tile_row_bands {} {
     set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set layer [$tech findLayer M6]
-    set half [expr {[$layer getWidth] / 2}]
-    set grid ""
-    foreach track_grid [$block getTrackGrids] {
-        if {[[$track_grid getTechLayer] getName] eq "M6"} {
-            set grid $track_grid
-        }
-    }
-    if {$grid eq ""} {
-        error "Long nets: no M6 track grid"
-    }
-    set tracks [$grid getGridY]
-    # The tile rows, each a band from the array's west edge to its east edge
     set rows [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "ddc_tile"} {
@@ -510,11 +497,29 @@ proc thin_long_net_tracks {} {
         }
     }
     if {[dict size $rows] == 0} {
-        error "Long nets: no tile rows to thin the tracks over"
+        error "Long nets: no tile rows"
     }
+    return [dict values $rows]
+}
+
+proc thin_long_net_tracks {} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M6]
+    set half [expr {[$layer getWidth] / 2}]
+    set grid ""
+    foreach track_grid [$block getTrackGrids] {
+        if {[[$track_grid getTechLayer] getName] eq "M6"} {
+            set grid $track_grid
+        }
+    }
+    if {$grid eq ""} {
+        error "Long nets: no M6 track grid"
+    }
+    set tracks [$grid getGridY]
     set dbu [$block getDbUnitsPerMicron]
+    set bands [tile_row_bands]
     set closed 0
-    dict for {key band} $rows {
+    foreach band $bands {
         lassign $band x0 y0 x1 y1
         # A micron clear of the band's edges, where the nets climb to the
         # tile pins beside the channel
@@ -532,8 +537,24 @@ proc thin_long_net_tracks {} {
             incr index
         }
     }
-    puts "Long nets: $closed M6 tracks closed over [dict size $rows] tile rows"
+    puts "Long nets: $closed M6 tracks closed over [llength $bands] tile rows"
     return $closed
+}
+
+# The obstructions of thin_long_net_tracks, for a session that routes
+# globally again
+proc open_long_net_tracks {} {
+    set block [ord::get_db_block]
+    set width [[[ord::get_db_tech] findLayer M6] getWidth]
+    set opened 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M6" && [$box getDY] == $width} {
+            odb::dbObstruction_destroy $obstruction
+            incr opened
+        }
+    }
+    return $opened
 }
 
 # ------------------------------------------------------------------------------
@@ -559,6 +580,15 @@ if {[info exists ::env(LONG_NETS_DB)] && ![info exists ::long_nets_child]} {
     set_routing_layers -signal M5-M7 -clock M5-M7
     set_global_routing_layer_adjustment M5 0.20
     set_global_routing_layer_adjustment M6-M7 0.05
+
+    # Half of M6 over the tile rows, as the thinned tracks leave it
+    set opened [open_long_net_tracks]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach band [tile_row_bands] {
+        set_global_routing_region_adjustment [lmap value $band {expr {double($value) / $dbu}}] \
+            -layer M6 -adjustment 0.55
+    }
+    puts "Long nets: M6 over the tile rows at half its tracks, $opened obstructions set aside"
     # Each listed net is handed to the router as a database net, since a name
     # with escaped brackets does not match in get_nets, and its old guides go
     # first, so that a net that the router leaves out has none and stops the
