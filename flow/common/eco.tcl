@@ -2,6 +2,292 @@
 # eco.tcl  --  last timing and electrical fixes on the routed database
 # ==============================================================================
 
+set ::eco_script [file normalize [info script]]
+
+# ------------------------------------------------------------------------------
+# Wiring
+# ------------------------------------------------------------------------------
+
+# The wire walk gives no patches (RECT), so they are read from the wire's
+# own operands, in order, against the decoder's current point and layer
+proc wire_patches {wire} {
+    set patches {}
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        if {([$wire getOpcode $i] & 0x1F) == 14} {
+            lappend patches [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                                 [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+            incr i 3
+        }
+    }
+    return $patches
+}
+
+# Each shape is {layer x0 y0 x1 y1}, or {via x y x0 y0 x1 y1}
+proc wire_shapes {wire} {
+    set shapes {}
+    set path  [odb::new_dbWirePath]
+    set shape [odb::new_dbWirePathShape]
+    set walk  [odb::new_dbWirePathItr]
+    $walk begin $wire
+    while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                set point [$shape cget -point]
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getVia]
+                }
+                lappend shapes [list $via [$point x] [$point y] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } else {
+                lappend shapes [list [$box getTechLayer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    set patches [wire_patches $wire]
+    if {[llength $patches] > 0} {
+        set decoder [odb::new_dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+            } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+            } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+                lassign $point x y
+                lassign [lindex $patches 0] dx0 dy0 dx1 dy1
+                set patches [lrange $patches 1 end]
+                lappend shapes [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                    [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# A wire as a list of steps that name their layers, vias and pins, so that
+# another session can build it again. Points and vias keep their junction
+# numbers, which later branches refer to.
+proc wire_items {wire} {
+    set patches [wire_patches $wire]
+    set items {}
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set kind [lindex {path junction short vwire point point_ext via tech_via rect iterm bterm rule} $opcode]
+        switch $kind {
+            path {
+                lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+            }
+            junction - short - vwire {
+                lappend items [list $kind [$decoder getJunctionValue] \
+                    [[$decoder getLayer] getName] [$decoder getWireType]]
+            }
+            point {
+                lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+            }
+            point_ext {
+                lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+            }
+            via {
+                lappend items [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+            }
+            tech_via {
+                lappend items [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+            }
+            rect {
+                lappend items [list rect {*}[lindex $patches 0]]
+                set patches [lrange $patches 1 end]
+            }
+            iterm {
+                set iterm [$decoder getITerm]
+                lappend items [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+            bterm {
+                lappend items [list bterm [[$decoder getBTerm] getName]]
+            }
+            rule {
+                lappend items [list rule [[[$decoder getRule] getNonDefaultRule] getName]]
+            }
+        }
+    }
+    return $items
+}
+
+# A path's rule follows it in the list
+proc encode_wire {net items} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set junctions [dict create]
+    for {set i 0} {$i < [llength $items]} {incr i} {
+        set item [lindex $items $i]
+        set kind [lindex $item 0]
+        if {$kind in {path junction short vwire}} {
+            set layer [$tech findLayer [lindex $item end-1]]
+            set type  [lindex $item end]
+            set rule  {}
+            if {[lindex $items $i+1 0] eq "rule"} {
+                set name [lindex $items $i+1 1]
+                set ndr [$block findNonDefaultRule $name]
+                if {$ndr eq "NULL"} {
+                    set ndr [$tech findNonDefaultRule $name]
+                }
+                set rule [list [$ndr getLayerRule $layer]]
+                incr i
+            }
+        }
+        switch $kind {
+            path {
+                $encoder newPath $layer $type {*}$rule
+            }
+            junction {
+                $encoder newPath [dict get $junctions [lindex $item 1]] $type {*}$rule
+            }
+            short {
+                $encoder newPathShort [dict get $junctions [lindex $item 1]] $layer $type {*}$rule
+            }
+            vwire {
+                $encoder newPathVirtualWire [dict get $junctions [lindex $item 1]] $layer $type {*}$rule
+            }
+            point {
+                dict set junctions [lindex $item 1] [$encoder addPoint {*}[lrange $item 2 end]]
+            }
+            via {
+                set via [$block findVia [lindex $item 2]]
+                if {$via eq "NULL"} {
+                    error "ECO: the router made via [lindex $item 2], which this database lacks"
+                }
+                dict set junctions [lindex $item 1] [$encoder addVia $via]
+            }
+            tech_via {
+                dict set junctions [lindex $item 1] [$encoder addTechVia [$tech findVia [lindex $item 2]]]
+            }
+            rect {
+                $encoder addRect {*}[lrange $item 1 end]
+            }
+            iterm {
+                $encoder addITerm [[$block findInst [lindex $item 1]] findITerm [lindex $item 2]]
+            }
+            bterm {
+                $encoder addBTerm [$block findBTerm [lindex $item 1]]
+            }
+        }
+    }
+    $encoder end
+}
+
+# Every operand of a wire, to show that an untouched net kept its own
+proc wire_signature {wire} {
+    set data {}
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        lappend data [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $data
+}
+
+# ------------------------------------------------------------------------------
+# Extraction session
+# ------------------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, used at every corner
+if {[info exists ::env(ECO_EXTRACT_DB)]} {
+    read_db $::env(ECO_EXTRACT_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $::env(ECO_EXTRACT_SPEF)
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Routing session
+# ------------------------------------------------------------------------------
+
+# The edited nets are routed in a session of their own, started by the route
+# step below, that reads the patched design as DEF. Every other routed net there becomes
+# special wiring, which the router takes as fixed shapes, like the supply
+# grid. The session writes the edited nets' wires as steps.
+if {[info exists ::env(ECO_ROUTE_DEF)]} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    if {$::env(LEVEL) eq "ddc_top"} {
+        read_lef $platform/lef/fakeregfile_128x64.lef
+        read_lef $platform/lef/fakeram_256x64.lef
+        read_lef $::env(BUILD)/ddc_tile/ddc_tile.lef
+    }
+    read_def $::env(ECO_ROUTE_DEF)
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+
+    # Edited nets and their guides
+    set routed [dict create]
+    set handle [open $::env(ECO_ROUTE_GUIDES)]
+    while {[gets $handle line] >= 0} {
+        lassign $line name layer via_layer x0 y0 x1 y1 on_term
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO route: no net $name"
+        }
+        dict set routed $name $net
+        set via [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via \
+            [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        $guide setIsConnectedToTerm $on_term
+    }
+    close $handle
+
+    # Held nets
+    set held 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $routed [$net getName]]} {
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        foreach shape [wire_shapes $wire] {
+            if {[llength $shape] == 7} {
+                odb::dbSBox_create $special {*}[lrange $shape 0 2] NONE
+            } else {
+                odb::dbSBox_create $special {*}$shape NONE
+            }
+        }
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        incr held
+    }
+    puts "ECO route: [dict size $routed] nets to route, $held held as special wiring"
+
+    # The passes stop at the eighth. In a trial on the routed top, the first
+    # route of 38 edited nets had 4 violations left from its fourth pass on,
+    # all against one held net, which only a second route frees.
+    set top_layer [dict get {ddc_tile M5 ddc_top M7} $::env(LEVEL)]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 8
+
+    set handle [open $::env(ECO_ROUTE_WIRES).part w]
+    dict for {name net} $routed {
+        if {[$net getWire] ne "NULL"} {
+            puts $handle [list $name [wire_items [$net getWire]]]
+        }
+    }
+    close $handle
+    file rename -force $::env(ECO_ROUTE_WIRES).part $::env(ECO_ROUTE_WIRES)
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
 # The fixes are judged in the mode that ECO_MODE names, func unless it is
 # set. The flow runs one ECO in its own mode (flow), whose func clocks with
 # scan_enable free let hold repair see the shift paths too; there
@@ -64,25 +350,32 @@ foreach check [dict keys $tolerance] {
 # (ASAP7 at size) report fast-corner hold 6 ps off when a routed block's SPEF
 # was read once for all corners. ECO_SPEF names a SPEF to read in place of
 # the stage's own extraction.
-define_process_corner -ext_model_index 0 X
-
 proc read_parasitics {spef} {
     foreach corner $::corners {
         read_spef -corner $corner $spef
     }
 }
 
-proc extract_and_read {name} {
-    global platform folder
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $folder/$name.spef
+# Each extraction runs in a session of its own, on a database file, because
+# the extractor rewrites every wire in order and drops the router's patches
+# on the way. In a trial on the routed top, all 59,112 patches of its 27,024
+# patched nets were gone after it, and a database written then had none.
+proc extract_and_read {database name} {
+    global folder
+    set log $folder/logs/eco_extract_$name.log
+    if {[catch {
+        exec env ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$folder/$name.spef \
+            openroad -exit -no_init -threads $::env(NUM_CORES) $::eco_script >& $log
+    }]} {
+        error "ECO: extraction of $database failed, see $log"
+    }
     read_parasitics $folder/$name.spef
 }
 
 if {[info exists ::env(ECO_SPEF)]} {
     read_parasitics $::env(ECO_SPEF)
 } else {
-    extract_and_read eco_input
+    extract_and_read $folder/$::env(PREVIOUS).odb eco_input
 }
 
 # ------------------------------------------------------------------------------
@@ -206,9 +499,13 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [cell_state $inst]
 }
 set pins_before [dict create]
+set wiring_before [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         dict set pins_before [$net getName] [net_pins $net]
+    }
+    if {[$net getWire] ne "NULL"} {
+        dict set wiring_before [$net getName] [wire_signature [$net getWire]]
     }
 }
 
@@ -220,6 +517,33 @@ if {[llength [dict get $before slew]] > 0 || [llength [dict get $before capacita
 if {[llength [dict get $before setup]] > 0} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 50 -skip_buffer_removal {*}$repair_options
 }
+
+# A repeater that repair puts over the tiles cannot stay there, because the
+# strip settle moves every cell of the channel beside its driver. In a trial
+# on the routed top a BUFx2 so moved drove 246 um of M6 alone (wire4644/A
+# from -90.4 to -223.7 ps of slew at SS). Such repeaters are removed again,
+# and the cells that repair resized keep their new size.
+if {[info procs strip_edges] ne ""} {
+    lassign [strip_edges] west_x east_x
+    set stranded {}
+    foreach inst [$block getInsts] {
+        set x [lindex [$inst getLocation] 0]
+        if {![dict exists $cells_before [$inst getName]] && $x > $west_x && $x < $east_x &&
+            [string match BUF* [[$inst getMaster] getName]]} {
+            lappend stranded [$inst getName]
+        }
+    }
+    # Given no instance that it finds, remove_buffers takes every buffer of
+    # the design, so each name is matched first
+    if {[llength $stranded] > 0} {
+        if {[llength [get_cells -quiet $stranded]] != [llength $stranded]} {
+            error "ECO: not every repeater over the tiles is found by name: $stranded"
+        }
+        note "[llength $stranded] repeaters over the tiles removed: [join $stranded {, }]"
+        remove_buffers {*}$stranded
+    }
+}
+
 if {[llength [dict get $before hold]] > 0 || [sta::worst_slack_cmd min] < 0} {
     repair_hold -hold_margin $hold_margin -max_buffer_percent 5
 }
@@ -284,6 +608,22 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion
 global_connect
 
+# The incremental route takes the wire off every net that repair changed,
+# even one whose pins are as before: in a trial, the two long nets that the
+# removed repeaters had split lost theirs. Such a net routes with the edits.
+set stripped 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $wiring_before $name] && ![dict exists $touched $name] &&
+        ([$net getWire] eq "NULL" || [wire_signature [$net getWire]] ne [dict get $wiring_before $name])} {
+        dict set touched $name $net
+        incr stripped
+    }
+}
+if {$stripped > 0} {
+    note "$stripped more nets, whose wires the incremental route took off or changed, route with the edits"
+}
+
 # A long net that the edits touched goes back onto M6 and M7
 if {[info procs long_nets] ne ""} {
     set lifted {}
@@ -301,136 +641,64 @@ if {[info procs long_nets] ne ""} {
 # Route the edits
 # ------------------------------------------------------------------------------
 
-# The router has no region of its own. Given the routed database, it visits
-# every net of the die in its first pass whatever was removed, and it
-# stopped with DRT-1231 on an untouched pin even with nothing removed. Every
-# routed net but the edited ones is therefore held as special wiring
-# meanwhile, which the router takes as fixed shapes, like the supply grid.
-# Each held net keeps its own wire and guides, set aside, and gets them back
-# after the route. Nets near the edits were left free in a trial, so that
-# the router could move them aside; after the incremental global route it
-# reported them open (pin not visited) and aborted.
-
-# The wire walk gives no patches (RECT), so they are read from the wire's
-# own operands, in order, against the decoder's current point and layer
-proc wire_patches {wire} {
-    set patches {}
-    set count [$wire length]
-    for {set i 0} {$i < $count} {incr i} {
-        if {([$wire getOpcode $i] & 0x1F) == 14} {
-            lappend patches [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
-                                 [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
-            incr i 3
-        }
-    }
-    return $patches
-}
-
-# Each shape is {layer x0 y0 x1 y1}, or {via x y x0 y0 x1 y1}
-proc wire_shapes {wire} {
-    set shapes {}
-    set path  [odb::new_dbWirePath]
-    set shape [odb::new_dbWirePathShape]
-    set walk  [odb::new_dbWirePathItr]
-    $walk begin $wire
-    while {[$walk getNextPath $path]} {
-        while {[$walk getNextShape $shape]} {
-            set box [$shape cget -shape]
-            if {[$box isVia]} {
-                set point [$shape cget -point]
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getVia]
-                }
-                lappend shapes [list $via [$point x] [$point y] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            } else {
-                lappend shapes [list [$box getTechLayer] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-
-    set patches [wire_patches $wire]
-    if {[llength $patches] > 0} {
-        set decoder [odb::new_dbWireDecoder]
-        $decoder begin $wire
-        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$opcode == $odb::dbWireDecoder_POINT} {
-                set point [$decoder getPoint]
-            } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-                set point [lrange [$decoder getPoint_ext] 0 1]
-            } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-                lassign $point x y
-                lassign [lindex $patches 0] dx0 dy0 dx1 dy1
-                set patches [lrange $patches 1 end]
-                lappend shapes [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
-                    [expr {$x + $dx1}] [expr {$y + $dy1}]]
-            }
-        }
-    }
-    return $shapes
-}
-
-proc hold_wiring {touched} {
-    set held {}
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
-            continue
-        }
-        set shapes [wire_shapes $wire]
-        set special [odb::dbSWire_create $net ROUTED]
-        foreach shape $shapes {
-            if {[llength $shape] == 7} {
-                odb::dbSBox_create $special {*}[lrange $shape 0 2] NONE
-            } else {
-                odb::dbSBox_create $special {*}$shape NONE
-            }
-        }
-        set guides {}
-        foreach guide [$net getGuides] {
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-                [$guide isConnectedToTerm]]
-        }
-        $net clearGuides
-        $wire detach
-        $net setSpecial
-        lappend held [list $net $wire $special $guides]
-    }
-    return $held
-}
-
-proc release_wiring {held} {
-    foreach entry $held {
-        lassign $entry net wire special guides
-        odb::dbSWire_destroy $special
-        $net clearSpecial
-        $wire attach $net
-        foreach guide $guides {
-            lassign $guide layer via box connected
-            [odb::dbGuide_create $net $layer $via $box 0] setIsConnectedToTerm $connected
-        }
-    }
-}
-
-# The router's output is kept, so that a DRT-1231 can be traced to its pin.
-# Its passes stop at the eighth: on the trial top the edits' first route
-# fell from 404 violations to 50 by then and held there, while each later
-# pass on larger tiles took 7 minutes.
-proc route_edits {log} {
+# The router is given the edited nets alone, in the routing session above,
+# and their wires are then written into this database. In this session
+# itself, with every other net held as special wiring, the router routed
+# the edits and then stopped inside detailed_route with a double free; with
+# nothing held it routed every net again from its guides over the old wires
+# (record top_trials_08).
+proc route_edits {nets attempt} {
     global folder
-    utl::teeFileBegin $log
-    file delete -force $folder/reports/eco_drc.rpt
-    set failed [catch {
-        detailed_route -output_drc $folder/reports/eco_drc.rpt -verbose 1 -droute_end_iter 8
-    } message]
-    utl::teeFileEnd
-    return [expr {$failed ? $message : ""}]
-}
+    set block [ord::get_db_block]
+    set base  $folder/eco_route
+    set start [clock seconds]
 
-set top_layer [dict get {ddc_tile M5 ddc_top M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    set handle [open $base.guides w]
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via [$guide getViaLayer]
+            puts $handle [list $name [[$guide getLayer] getName] \
+                [expr {$via eq "NULL" ? "-" : [$via getName]}] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+        }
+    }
+    close $handle
+    write_def $base.def
+
+    set log $folder/logs/eco_route_$attempt.log
+    file delete -force $base.wires $folder/reports/eco_drc.rpt
+    catch {
+        exec env ECO_ROUTE_DEF=$base.def ECO_ROUTE_GUIDES=$base.guides ECO_ROUTE_WIRES=$base.wires \
+            ECO_ROUTE_DRC=$folder/reports/eco_drc.rpt \
+            openroad -exit -no_init -threads $::env(NUM_CORES) $::eco_script >& $log
+    }
+    file delete -force $base.def
+    if {![file exists $base.wires]} {
+        return "the routing session wrote no wires, see $log"
+    }
+
+    set handle [open $base.wires]
+    while {[gets $handle line] >= 0} {
+        lassign $line name items
+        encode_wire [$block findNet $name] $items
+    }
+    close $handle
+    set bare {}
+    dict for {name net} $nets {
+        if {[$net getWire] eq "NULL"} {
+            lappend bare $name
+        }
+    }
+    note "route $attempt: [dict size $nets] nets in [expr {[clock seconds] - $start}] s"
+    if {[llength $bare] > 0} {
+        return "[llength $bare] nets got no wire, [lindex $bare 0] among them"
+    }
+    return ""
+}
 
 # The router's report of what it left: its count, and the nets it names
 proc marker_count {file} {
@@ -459,52 +727,30 @@ proc marker_nets {file} {
     return $names
 }
 
-# Each route holds every other routed net, and the nets that it is given
-# lose their wires first
-proc route_nets {nets log} {
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set start [clock seconds]
-    set held [hold_wiring $nets]
-    note "held [llength $held] routed nets as special wiring in [expr {[clock seconds] - $start}] s"
-    set failure [route_edits $log]
-    release_wiring $held
-    return $failure
-}
-
+file delete -force $folder/reports/eco_drc.rpt $folder/reports/eco_drc_first.rpt
 set start [clock seconds]
-set failure [route_nets $touched $folder/logs/eco_route_1.log]
-
-# A pin without access point: its net routes again with the edits
-if {[string match *DRT-1231* $failure]} {
-    set handle [open $folder/logs/eco_route_1.log]
-    set text [read $handle]
-    close $handle
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            note "first route stopped with DRT-1231 on $pin"
-            dict set touched [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-    set failure [route_nets $touched $folder/logs/eco_route_2.log]
+set routed $touched
+set failure ""
+if {[dict size $routed] > 0} {
+    set failure [route_edits $routed 1]
 }
 
 # What the router leaves is mostly a new wire against a held one. The nets
-# that its report names, held ones too, are routed once more by themselves.
+# that its report names, held ones too, are routed once more with the edits.
 set markers [expr {$failure eq "" ? [marker_count $folder/reports/eco_drc.rpt] : 0}]
 if {$markers > 0} {
     set named [marker_nets $folder/reports/eco_drc.rpt]
-    note "route left $markers violations on [dict size $named] nets, which route again"
+    note "route left $markers violations on [dict size $named] nets, which route again with the edits"
     file copy -force $folder/reports/eco_drc.rpt $folder/reports/eco_drc_first.rpt
-    set failure [route_nets $named $folder/logs/eco_route_3.log]
+    set routed [dict merge $routed $named]
+    set failure [route_edits $routed 2]
     set markers [expr {$failure eq "" ? [marker_count $folder/reports/eco_drc.rpt] : 0}]
 }
 
-note "route: $markers violations left, [expr {([clock seconds] - $start + 30) / 60}] min in all"
+note "route: $markers violations left, [expr {[clock seconds] - $start}] s in all"
+foreach name [dict keys $routed] {
+    puts $::report "    $name"
+}
 if {$failure ne ""} {
     note "route failed: $failure"
     close $report
@@ -512,17 +758,42 @@ if {$failure ne ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Untouched wiring
+# ------------------------------------------------------------------------------
+
+set compared 0
+set changed {}
+dict for {name signature} $wiring_before {
+    if {[dict exists $routed $name]} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    incr compared
+    if {[$net getWire] eq "NULL" || [wire_signature [$net getWire]] ne $signature} {
+        lappend changed $name
+    }
+}
+note "untouched wiring: $compared nets compared, [llength $changed] changed"
+foreach name $changed {
+    puts $::report "    $name"
+}
+
+# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
-extract_and_read eco
-set after [list_violations "after"]
 write_db $folder/$::env(STAGE).odb
+extract_and_read $folder/$::env(STAGE).odb eco
+set after [list_violations "after"]
 
 set left [violation_count $after]
 set unrouted [expr {![design_is_routed]}]
 close $report
-if {$left > 0 || $markers > 0 || $unrouted} {
-    puts "ECO: $left violations and $markers routing violations left, unrouted nets: $unrouted"
+if {$left > 0 || $markers > 0 || $unrouted || [llength $changed] > 0} {
+    puts "ECO: $left violations and $markers routing violations left, unrouted nets: $unrouted,\
+          untouched nets changed: [llength $changed]"
     exit 1
 }

@@ -214,10 +214,10 @@ ECO_ROUTE = $(OPENROAD) $(ECO_TCL)
 
 # The last timing fixes are one ECO on the routed top, in the flow's own mode:
 # func clocks with scan_enable free, so that its hold repair also covers the
-# shift paths. Its reroute now stays local, but the router's write-back
-# crashes (SIGSEGV in dbITerm::setAccessPoint) once a repair has changed a
-# cell's master, so the default makes the final database from the routed
-# one; TOP_ECO=1 adds the ECO stage.
+# shift paths. It routes the edited nets in a session of its own and keeps
+# every other wire. It fails while slew misses remain, and repair may not
+# touch those on the bus nets, so the default makes the final database from
+# the routed one; TOP_ECO=1 adds the ECO stage.
 TOP_ECO ?= 0
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),eco,detail_route)
 
