@@ -254,17 +254,24 @@ clock_tree_synthesis \
 
 # The east branch is fed over the tiles by one net of about 260 um with no row
 # to repeat it in. It is lifted to M6 and M7 with the long nets, where every
-# other M6 track over the tiles is closed, so it keeps the minimum width and
-# has no wire on the next track. Sign-off's extraction reads a wire at its
-# layer's minimum-width resistance whatever its width (3,452 ohm for 248 um of
-# M6 in run signoff_05, 11.9 ohm/um), and the balance below counts it at that
-# rate. The wide rule that it had up to run signoff_09 is gone: its wide M4
-# end at the repair buffer in the west strip's edge left markers that
-# detailed routing could not clear (Rect Only on M4, M4.AUX.3 and M4.W.3 at
-# 36.6, 110.7 um), and over the thinned tracks a wide wire has no room.
+# other M6 track over the tiles is closed, so it is routed at the minimum
+# width and has no wire on the next track. Sign-off's extraction reads a wire
+# at its layer's minimum-width resistance whatever its width (3,452 ohm for
+# 248 um of M6 in run signoff_05, 11.9 ohm/um), and the balance below counts
+# it at that rate. Until then it keeps a wide rule, which the long nets'
+# session takes off (long_nets.tcl): without it, global routing ran the feed
+# at minimum width on M4 and M5, the east strip read about 100 ps late, and
+# hold repair there saw 2,152 endpoints miss by up to 98 ps at FF (a trial of
+# commit 02b7968). With the rule up to M6 and M7 only, routing left the wide
+# M4 end behind the markers of run signoff_09 (Rect Only on M4, M4.AUX.3 and
+# M4.W.3 at 36.6, 110.7 um).
 if {$level eq "ddc_top"} {
     set east_feed [[[$block findInst clk_branch_east_buf] findITerm A] getNet]
-    puts "Clock: [$east_feed getName] feeds the east branch"
+    create_ndr -name clk_trunk_wide \
+        -width   {M4 0.12  M5 0.12  M6 0.16  M7 0.16} \
+        -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+    assign_ndr -ndr clk_trunk_wide -net [$east_feed getName]
+    puts "Clock: [$east_feed getName] to the east branch takes the wide rule until its lift"
 }
 
 # ------------------------------------------------------------------------------

@@ -378,6 +378,17 @@ proc lift_long_nets {folder {nets {}}} {
     if {[llength $nets] == 0} {
         set nets [concat [long_nets] [trunk_clock_nets]]
     }
+    # The east clock feed's wide rule serves the estimates before this
+    # session only (cts.tcl)
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" &&
+            [[$net getNonDefaultRule] getName] eq "clk_trunk_wide"} {
+            $net setNonDefaultRule NULL
+            puts "Long nets: $name routed at the minimum width from here on"
+        }
+    }
+
     set list_file  $folder/long_nets.txt
     set guide_file $folder/long_nets.guides
     set db_file    $folder/long_nets.odb
