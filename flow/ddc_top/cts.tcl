@@ -249,29 +249,27 @@ clock_tree_synthesis \
     {*}$tree_options
 
 # ------------------------------------------------------------------------------
-# East feed
+# Wide trunk
 # ------------------------------------------------------------------------------
 
 # The east branch is fed over the tiles by one net of about 260 um with no row
-# to repeat it in. It is lifted to M6 and M7 with the long nets, where every
-# other M6 track over the tiles is closed, so it is routed at the minimum
-# width and has no wire on the next track. Sign-off's extraction reads a wire
-# at its layer's minimum-width resistance whatever its width (3,452 ohm for
-# 248 um of M6 in run signoff_05, 11.9 ohm/um), and the balance below counts
-# it at that rate. Until then it keeps a wide rule, which the long nets'
-# session takes off (long_nets.tcl): without it, global routing ran the feed
-# at minimum width on M4 and M5, the east strip read about 100 ps late, and
-# hold repair there saw 2,152 endpoints miss by up to 98 ps at FF (a trial of
-# commit 02b7968). With the rule up to M6 and M7 only, routing left the wide
-# M4 end behind the markers of run signoff_09 (Rect Only on M4, M4.AUX.3 and
-# M4.W.3 at 36.6, 110.7 um).
+# to repeat it in. At minimum width, global routing estimated 256 ps on it at
+# SS and extraction read 7,184 ohm (221 ps at FF), against 95 ps from
+# placement, so the strips parted by the corners. The wide rule keeps its
+# neighbours away; sign-off's extraction reads the wire at its layer's
+# minimum-width resistance whatever its width (3,452 ohm for 248 um of M6 in
+# run signoff_05, 11.9 ohm/um), so the balance below counts it at that rate.
+# The rule covers M6 and M7 only, where the feed crosses the tiles. On M4 and
+# M5 its wide end at the repair buffer in the west strip's edge left the
+# routing and the deck with markers that detailed routing could not clear
+# (Rect Only on M4, M4.AUX.3 and M4.W.3 at 36.6, 110.7 um, run signoff_09).
 if {$level eq "ddc_top"} {
     set east_feed [[[$block findInst clk_branch_east_buf] findITerm A] getNet]
     create_ndr -name clk_trunk_wide \
-        -width   {M4 0.12  M5 0.12  M6 0.16  M7 0.16} \
-        -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+        -width   {M6 0.16  M7 0.16} \
+        -spacing {M6 0.072 M7 0.072}
     assign_ndr -ndr clk_trunk_wide -net [$east_feed getName]
-    puts "Clock: [$east_feed getName] to the east branch takes the wide rule until its lift"
+    puts "Clock: [$east_feed getName] to the east branch takes the wide rule"
 }
 
 # ------------------------------------------------------------------------------
@@ -456,8 +454,8 @@ proc mean_arrival {pins} {
 # delay is measured once more at the rate of M6, where the long nets' routing
 # session takes it (long_nets.tcl), and the difference is added to every
 # group behind the east branch. The rate is M6's at minimum width, as
-# sign-off's extraction reads it: counted at the width of the wide rule that
-# it then had (a fifth of that), the feed was put at 77 ps at SS in run signoff_05, sign-off read
+# sign-off's extraction reads it: counted at the wide rule's width (a fifth of
+# that), the feed was put at 77 ps at SS in run signoff_05, sign-off read
 # 120 ps, and the east strip's registers were clocked 66 ps after the west
 # strip's at FF, which the crossings' hold misses came from.
 proc east_feed_delay {} {

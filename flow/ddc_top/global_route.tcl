@@ -298,11 +298,13 @@ global_connect
 # router alone, the rules made its first pass five times slower, with 14,169
 # markers at 30% against 2,600 (trial record top_trials_05). Twice the
 # spacing on M6 alone for the nets of 200 um or more, after that session, is
-# an option (FLOW_LONG_SPACING, long_nets.tcl), off by default. Alternate
-# M6 tracks over the tiles are closed instead, after the session, so that
-# the long nets there keep a free track between them (long_nets.tcl).
+# an option (FLOW_LONG_SPACING, long_nets.tcl), off by default. Closing
+# every other M6 track over the tiles, with the session given half of M6
+# there, pushed the long nets into the channel and onto M5 in the strips:
+# in run signoff_10 132 long nets read over 320 ps at SS (21 in run
+# signoff_09), up to 774.6 ps, and the east clock feed ran 453 um in place
+# of 260 (record top_trials_09).
 lift_long_nets $folder
-thin_long_net_tracks
 
 write_guides $folder/global_route.guide
 write_db $folder/global_route.odb

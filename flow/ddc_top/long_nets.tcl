@@ -63,7 +63,7 @@ proc long_nets {{threshold 150.0}} {
 # routed trial of records top_trials_03 it ran 252 um there at minimum width
 # (8,065 ohm extracted), and the east strip's clock came about 100 ps later
 # than the tree's balance had allowed for. Lifted with the long nets, the
-# feed runs on M6 and M7. The tile clock pins' nets are found
+# feed takes its wide rule on M6 and M7. The tile clock pins' nets are found
 # from the pins up through any buffers to the channel's drivers: the tree's
 # repair had put a BUFx24 behind the west driver in run signoff_05, so the
 # driver's own net was one short hop, the net to six tile clock pins was left
@@ -378,17 +378,6 @@ proc lift_long_nets {folder {nets {}}} {
     if {[llength $nets] == 0} {
         set nets [concat [long_nets] [trunk_clock_nets]]
     }
-    # The east clock feed's wide rule serves the estimates before this
-    # session only (cts.tcl)
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" &&
-            [[$net getNonDefaultRule] getName] eq "clk_trunk_wide"} {
-            $net setNonDefaultRule NULL
-            puts "Long nets: $name routed at the minimum width from here on"
-        }
-    }
-
     set list_file  $folder/long_nets.txt
     set guide_file $folder/long_nets.guides
     set db_file    $folder/long_nets.odb
@@ -475,99 +464,6 @@ proc space_long_nets {nets {threshold 200.0}} {
     puts "Long nets: $spaced of them take twice the spacing on M6"
 }
 
-# Over the tiles every other M6 track is closed by a routing obstruction of
-# the track's wire width, so that no two wires there run side by side. In
-# run signoff_09 the long nets over the tiles had a median of 53% of their
-# capacitance to their neighbours (sign-off's extraction at SS, 430 nets):
-# the crossing u_cross_east_active_height/launch[9] (259 um of M6, 3,672 ohm)
-# had 66.5 fF, 55.1 fF of it to the nets beside it, and 498.6 ps of slew,
-# while u_cross_east_active_threshold/launch[9] (245 um of M6, 3,224 ohm) had
-# no neighbour, 24.6 fF and 1.1 fF of coupling. Of the 340 long nets that a
-# BUFx16f drives, those under 35 fF read at most 197 ps, those over 55 fF up
-# to 499. An obstruction is no metal, so it adds no capacitance, and with
-# wires on alternate tracks the spacing rule keeps a free track between
-# them. The global router counts a gcell with such obstructions as having
-# no M6 track at all (a trial gave 65,269 overflow), so the long nets'
-# session sees half of M6 over the tile rows by a region adjustment instead,
-# and the obstructions go in after it, for detailed routing and every later
-# step.
-proc tile_row_bands {} {
-    set block [ord::get_db_block]
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "ddc_tile"} {
-            continue
-        }
-        set box [$inst getBBox]
-        set key [$box yMin]
-        if {[dict exists $rows $key]} {
-            lassign [dict get $rows $key] x0 y0 x1 y1
-            dict set rows $key [list [expr {min($x0, [$box xMin])}] $y0 [expr {max($x1, [$box xMax])}] $y1]
-        } else {
-            dict set rows $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    if {[dict size $rows] == 0} {
-        error "Long nets: no tile rows"
-    }
-    return [dict values $rows]
-}
-
-proc thin_long_net_tracks {} {
-    set block [ord::get_db_block]
-    set layer [[ord::get_db_tech] findLayer M6]
-    set half [expr {[$layer getWidth] / 2}]
-    set grid ""
-    foreach track_grid [$block getTrackGrids] {
-        if {[[$track_grid getTechLayer] getName] eq "M6"} {
-            set grid $track_grid
-        }
-    }
-    if {$grid eq ""} {
-        error "Long nets: no M6 track grid"
-    }
-    set tracks [$grid getGridY]
-    set dbu [$block getDbUnitsPerMicron]
-    set bands [tile_row_bands]
-    set closed 0
-    foreach band $bands {
-        lassign $band x0 y0 x1 y1
-        # A micron clear of the band's edges, where the nets climb to the
-        # tile pins beside the channel
-        set low  [expr {$y0 + $dbu}]
-        set high [expr {$y1 - $dbu}]
-        set index 0
-        foreach y $tracks {
-            if {$y - $half < $low || $y + $half > $high} {
-                continue
-            }
-            if {$index % 2 == 1} {
-                odb::dbObstruction_create $block $layer $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]
-                incr closed
-            }
-            incr index
-        }
-    }
-    puts "Long nets: $closed M6 tracks closed over [llength $bands] tile rows"
-    return $closed
-}
-
-# The obstructions of thin_long_net_tracks, for a session that routes
-# globally again
-proc open_long_net_tracks {} {
-    set block [ord::get_db_block]
-    set width [[[ord::get_db_tech] findLayer M6] getWidth]
-    set opened 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq "M6" && [$box getDY] == $width} {
-            odb::dbObstruction_destroy $obstruction
-            incr opened
-        }
-    }
-    return $opened
-}
-
 # ------------------------------------------------------------------------------
 # The routing session
 # ------------------------------------------------------------------------------
@@ -591,15 +487,6 @@ if {[info exists ::env(LONG_NETS_DB)] && ![info exists ::long_nets_child]} {
     set_routing_layers -signal M5-M7 -clock M5-M7
     set_global_routing_layer_adjustment M5 0.20
     set_global_routing_layer_adjustment M6-M7 0.05
-
-    # Half of M6 over the tile rows, as the thinned tracks leave it
-    set opened [open_long_net_tracks]
-    set dbu [$block getDbUnitsPerMicron]
-    foreach band [tile_row_bands] {
-        set_global_routing_region_adjustment [lmap value $band {expr {double($value) / $dbu}}] \
-            -layer M6 -adjustment 0.55
-    }
-    puts "Long nets: M6 over the tile rows at half its tracks, $opened obstructions set aside"
     # Each listed net is handed to the router as a database net, since a name
     # with escaped brackets does not match in get_nets, and its old guides go
     # first, so that a net that the router leaves out has none and stops the
