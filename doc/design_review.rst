@@ -432,3 +432,35 @@ check that ran and missed is marked as open. The findings are listed below.
        ``signoff_08``, 314 tile inputs in run ``signoff_07``); the tile
        bench's feedthrough check; ``scripts/tile_limits_bad.sh`` in
        ``make ci``
+   * - C12
+     - Over the tiles the long nets run side by side at the minimum spacing,
+       and sign-off's extraction gives a median 53% of their capacitance to
+       the nets on the neighbouring tracks (run ``signoff_09``): a crossing
+       of 259 um had 66.5 fF, 55.1 fF of it coupling, and 498.6 ps of slew,
+       where one of 245 um without neighbours had 24.6 fF.
+     - high
+     - Closing every other M6 track over the tiles (commits ``799ef59``
+       and ``f3b5ac1``) moved the long nets into the channel and onto M5
+       in the strips and was taken out again (commit ``f826ef4``). No fix
+       is in place.
+     - sign-off electrical check of run ``signoff_10``: 148 pins over at SS,
+       worst 774.6 ps (27 in run ``signoff_09``); the coupling figures in
+       record ``top_trials_09``, section 1 (item ``ddc_top:electrical``,
+       open)
+   * - C13
+     - The east strip's clock comes over about 260 um of wire, and the west
+       strip's matching delay is cells, so at FF the east strip is clocked
+       later than the west (the worst crossing's capture register 78 ps
+       after its launch register in run ``signoff_09``), while the flow's
+       hold repair read the crossings on their unlifted routes.
+     - high
+     - Each crossing's capture register is judged for hold with an estimate
+       of its lifted wire delay and padded to 20 ps (commit ``799ef59``,
+       specification 8.2). The feed keeps a wide rule on M6 and M7 through
+       detailed routing (commit ``f826ef4``), since routed at minimum width
+       in run ``signoff_10`` it ran 453 um and the east strip was clocked
+       about 277 ps late.
+     - sign-off slack and clocks checks of run ``signoff_10``: hold -173.9 ps
+       and port skew 142.5 ps from the detoured feed (items
+       ``ddc_top:slack`` and ``ddc_top:clocks``, open); run ``signoff_09``:
+       -7.9 ps at FF; commit ``f826ef4`` not yet run

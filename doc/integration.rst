@@ -526,16 +526,20 @@ tile inputs        12 column data inputs of tiles 2, 3 and 7 over the 320 ps sle
 ``top_slew``       11 other pins over the limit at SS, worst 498.6 ps, two capture      ``signoff_09``
                    registers of the crossing ``u_cross_east_active_height``, five
                    inputs of the bus repeaters and four cells in the strips
-``tile clocks``    the tiles' clock pins see 72 to 158 ps of transition at SS, read     ``signoff_09``
-                   by a probe of the flow's view, arrivals 240 to 282 ps
+``tile clocks``    the tiles' clock pins see 42 to 126 ps of transition at SS with a    ``signoff_10``
+                   driver for each tile column (72 to 158 ps in ``signoff_09``), read
+                   by a probe with sign-off's extraction
 top hold           -7.9 ps at FF on the crossing ``u_cross_east_active_threshold``      ``signoff_09``
                    bit 9; the tile chains' ``scan_in`` paths pass
-top routing        3 router markers and 4 deck markers on M4 at one spot of the         ``signoff_09``
-                   clock trunk's east feed, at the west strip's edge
-``top_route``      the top's ECO stage is off: the router crashed in it after its       ``top_trials_08``
-                   route (a double free, with the other nets held), and its plain
-                   route counted over 1,300,000 violations in its first pass on the
-                   routed top
+top routing        detailed routing ends at 0 markers in ``signoff_10``; 3 router       ``signoff_10``
+                   markers and 4 deck markers on M4 at the clock trunk's east feed in
+                   ``signoff_09``
+east clock feed    in ``signoff_10`` the feed ran 453 um in place of 260 and the east   ``signoff_10``
+                   strip was clocked about 277 ps late (hold -173.9 ps, port skew
+                   142.5 ps); the fix is not yet run
+``top_route``      the top's ECO stage routes only the edited nets and keeps every      ``top_trials_09``
+                   other wire, but fails while slew misses remain on bus nets that it
+                   may not touch, so ``make signoff`` runs without it
 views              the Liberty views hold no on-chip variation derate (section 11.3)    ``signoff_07``
 LEF keep-out       the top's LEF obstructs M1 to M4 over the keep-out too, so the       ``signoff_02``
                    monitor site does not show as free

@@ -663,6 +663,12 @@ exception: the west strip drives them into the first tile of each row (tiles
 tile of its row (section 8.2). M4 in the channel carries only nets under
 about 150 um.
 
+Over the tiles the long nets run side by side at the minimum spacing, and
+the nets on the neighbouring tracks give a median 53% of a long net's
+capacitance, up to 55 of its 66 fF (run ``signoff_09``, record
+``top_trials_09``). That coupling, not the wire's resistance, sets which
+long nets miss the slew limit.
+
 7.4 Power Grid and IR Drop
 --------------------------
 
@@ -699,6 +705,17 @@ clock-to-output gives at the fast corner. The SRAM clock pins are therefore take
 hung on the register tree with a designed early offset, which serves hold at
 the SRAM inputs and setup on the read data. The hold buffers that remain are
 counted in the top's cell budget (section 8.4).
+
+The clock enters at the west edge. A root buffer beside the pin drives a
+branch buffer at each end of the channel between the tile rows. Behind each
+branch buffer stand the tree of its strip's registers and one driver for
+each of the two tile columns on its side, at the strip's facing edge. The
+east branch is fed over the tiles by one net of about 260 um on M6 and M7,
+which keeps a wide rule there. Every group of sinks starts with a chain of delay cells,
+and the chains bring all groups to one mean arrival at SS. Because the east
+feed is wire and the matching delay of the west side is cells, the east
+strip is clocked later than the west strip at FF, which the crossings from
+west to east must hold against (section 8.2).
 
 8 Budgets
 =========
@@ -771,9 +788,17 @@ wire                                        90 to 145
 left                                        580 to 638
 ==========================================  ==============
 
-The margin is kept free. Logic ahead of the launch register stays in its own
+The margin is kept free of logic. Logic ahead of the launch register stays in its own
 strip's stage, because a stage full of logic (780 ps) followed by the buffer
 and wire would miss by 180 to 230 ps.
+
+Hold at FF binds the crossings from west to east, whose capture registers
+are clocked after their launch registers at that corner (section 7.5). In
+run ``signoff_09`` the capture register of ``u_cross_east_active_threshold``
+bit 9 was clocked 78 ps after its launch register, and the crossing missed
+by 7.9 ps. The flow judges each capture register with the wire delay that
+the crossing will have on M6, and adds buffers ahead of it until it holds
+20 ps. The buffers take part of the setup margin above.
 
 Crossings run on M6 and M7. M4 (about 20 ohm/um) is used in the channel
 between the tile rows only for nets under about 150 um, and the edge registers

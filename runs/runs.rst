@@ -58,6 +58,9 @@ signoff_08      ddc_top   sign-off     +38.3        0           -0.6      0     
 top_trials_08   both      trials       n/a          n/a         n/a       n/a      n/a
 signoff_09      ddc_tile  sign-off     +244.9       0           +5.3      0        2,925.1
 signoff_09      ddc_top   sign-off     +20.5        0           -7.9      3        5,735.3
+top_trials_09   both      trials       n/a          n/a         n/a       n/a      n/a
+signoff_10      ddc_tile  sign-off     +244.5       0           +9.2      0        2,928.6
+signoff_10      ddc_top   sign-off     -40.1        -347.0      -168.6    0        5,720.7
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -223,6 +226,17 @@ on the routed top of ``signoff_08`` (no ECO database). ``signoff_09`` is
 ddc_tile``, ``SIGNOFF FAIL ddc_top`` on 3 router and 4 deck markers at one
 spot of the clock trunk, with slew (27 pins) and hold at FF (-7.9 ps)
 open.
+
+``top_trials_09`` holds probes of ``signoff_09`` (the long nets' coupling,
+the tiles' clock pins, the crossings' hold), the trials of the tile's hold
+margin (``SIGNOFF PASS ddc_tile``, +9.2 ps) and of the top's global
+routing with thinned M6 tracks (three stopped attempts), and the ECO stage
+that routes only the edited nets on the routed top of ``signoff_09``.
+``signoff_10`` is ``make signoff`` in a clean clone, restarted at commit
+``935186d`` with its unchanged stages kept: ``SIGNOFF PASS ddc_tile``,
+``SIGNOFF FAIL ddc_top``; detailed routing and the deck pass, but the
+thinned tracks made slew (148 pins) and, through a detoured east clock
+feed, hold (-173.9 ps) and port skew (142.5 ps) worse.
 
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``b5610b3``: 15 passed, 0 failed, in 565 s,

@@ -31,8 +31,18 @@ each tile feedthroughs for the 94 inputs that a tile row shares, so that
 the top chains them from tile to tile (`0728102`, for the tile inputs'
 slew, review C11).
 
+- Run `signoff_10` (`make signoff` in a clean clone, restarted at commit
+  `935186d` with the unchanged stages kept; record `runs/signoff_10.rst`)
+  is the latest and a step back at the top: `SIGNOFF PASS ddc_tile` (hold
+  +9.2 ps) and `SIGNOFF FAIL ddc_top`. Its thinned M6 tracks over the
+  tiles pushed the long nets into the channel and onto M5 (148 slew pins
+  at SS, worst 774.6 ps) and made the east clock feed detour to 453 um, so
+  the east strip was clocked about 277 ps late (hold -173.9 ps, port skew
+  142.5 ps). Detailed routing ended at 0 markers, and the tiles' clock pins
+  see 42 to 126 ps with a driver for each tile column. Commit `f826ef4`
+  takes the thinning out again; it has not been run.
 - Run `signoff_09` (`make signoff` in a clean clone at commit `bbf6689`,
-  from synthesis; record `runs/signoff_09.rst`) is the latest:
+  from synthesis; record `runs/signoff_09.rst`) holds the best top:
   `SIGNOFF PASS ddc_tile` and `SIGNOFF FAIL ddc_top`. Slew is open with
   27 pins over 320 ps at SS against 44 in `signoff_08` (12 column data of
   tiles 2, 3 and 7, up to 383 ps, two capture registers of a crossing at
@@ -57,7 +67,9 @@ slew, review C11).
 Every open item, with its figure, is in `signoff/pending`.
 
 The table below gives each target of the specification against its
-measured figure, with the run that gave it. Run `signoff_09` is at commit
+measured figure, with the run that gave it. The top's figures are those
+of run `signoff_09`, its best; those of run `signoff_10` (commit `935186d`)
+are in its record. Run `signoff_09` is at commit
 `bbf6689`, run `signoff_08` at commit `f1ad8dd`, run `signoff_07` at commit `2aad027` (sign-off at `4698709`,
 own checks at `5e5a7c7`, which change no input of a flow stage), and
 `tile_route_05` at commit `6184ac4`.
@@ -65,7 +77,7 @@ own checks at `5e5a7c7`, which change no input of a flow stage), and
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
 | Compute clock, setup at SS | 1.0 GHz | tile +244.9 ps; top +20.5 ps, both modes, every corner | `signoff_09` (sign-off) |
-| Hold at FF | 8 ps uncertainty | tile +5.3 ps; top -7.9 ps at FF (`u_cross_east_active_threshold` bit 9, open), -0.6 ps in `signoff_08` | `signoff_09` (sign-off) |
+| Hold at FF | 8 ps uncertainty | tile +9.2 ps (`signoff_10`); top -7.9 ps at FF (`u_cross_east_active_threshold` bit 9, open), -168.6 ps in `signoff_10` | `signoff_09`, `signoff_10` (sign-off) |
 | Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_09` (sign-off bench) |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
 | Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels; tile without survivors, top with four, listed in `signoff/pending` | `signoff_09` (sign-off function checks) |
@@ -80,8 +92,8 @@ own checks at `5e5a7c7`, which change no input of a flow stage), and
 | Clock slew | 60 ps at TT | tile 33.0 ps; top 57.9 ps | `signoff_09` |
 | Port skew | 50 ps | tile 21.5 ps; top 25.9 ps | `signoff_09` |
 | Slew | 320 ps | tile passes; top 27 pins over at SS, worst 498.6 ps (open; 44 in `signoff_08`) | `signoff_09` |
-| DRC, LVS | no error | tile passes; top LVS passes, 3 router markers and 4 deck markers at one spot of the clock trunk (open) | `signoff_09` |
-| Flat timing (own check) | every corner, both modes | fails: setup +20.5 ps at SS, hold -7.9 ps at FF on one crossing and -1.2 ps inside tile 5 (open; +1.1 ps in `signoff_08`) | `signoff_09` (`make flat-timing`) |
+| DRC, LVS | no error | tile passes; top LVS passes, 3 router markers and 4 deck markers at one spot of the clock trunk (open); 0 router markers in `signoff_10`, and the deck passes on its 150 windows | `signoff_09`, `signoff_10` |
+| Flat timing (own check) | every corner, both modes | fails: setup +20.5 ps at SS, hold -7.9 ps at FF on one crossing and -1.2 ps inside tile 5 (open; +1.1 ps in `signoff_08`, -173.9 ps in `signoff_10`) | `signoff_09`, `signoff_10` (`make flat-timing`) |
 
 ## Release 1.0
 
