@@ -241,3 +241,7 @@ feed, hold (-173.9 ps) and port skew (142.5 ps) worse.
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``b5610b3``: 15 passed, 0 failed, in 565 s,
 beside the own checks of ``signoff_09`` on the same cores.
+
+``make ci`` ran from a fresh clone with an empty ``HOME`` through
+``.ci/run`` at commit ``55b80cd``: 15 passed, 0 failed, in about 12
+minutes.
