@@ -16,6 +16,20 @@ output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
+# The scan inputs come straight from the top's ports and the reset from a
+# register beside the tile: their least input delay is 0 (SDC).
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_enable"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.3]
+
 [[timing.port]]
 name = "pred_*"
 load_ff = 60

@@ -73,9 +73,15 @@ set_load 15 [get_ports *_thru*]
 #           40 ps in hand
 #   output  250 um of M6 about 50 ps, top setup about 30 ps, uncertainty 30 ps
 #           and skew about 60 ps; 300 ps keeps over 100 ps in hand
-# Every data input comes from a top register at the strip's edge through a
-# BUFx16f, over 35 ps at FF, so 30 ps is the least input delay. Hold beyond
-# that is repaired once at the top, not in each of the eight tiles.
+# Least input delays:
+#   col_*, coef_*, cfg_*  a top register at the strip's edge through a
+#           BUFx16f, over 35 ps at FF, directly or through the feedthroughs
+#           of the tiles before it in its row, which only add delay: 30 ps.
+#           Hold beyond that is repaired once at the top, not in each tile.
+#   scan_in, scan_enable  straight from the top's ports, whose least input
+#           delay is 0: 0.
+#   rst_n   a reset-stage register beside the tile, with no buffer that the
+#           top has to keep: 0.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -87,14 +93,22 @@ if {$sdc_mode eq "flow"} {
     set scan_enable_max 0
 }
 set data_inputs {}
+set direct_inputs {}
 foreach port $inputs {
-    if {[get_full_name $port] ne "scan_enable"} {
+    set name [get_full_name $port]
+    if {$name eq "scan_enable"} {
+        continue
+    } elseif {$name eq "rst_n" || [string match {scan_in*} $name]} {
+        lappend direct_inputs $port
+    } else {
         lappend data_inputs $port
     }
 }
 
 set_input_delay  {*}$outside -max 300 $data_inputs
 set_input_delay  {*}$outside -min 30  $data_inputs
+set_input_delay  {*}$outside -max 300 $direct_inputs
+set_input_delay  {*}$outside -min 0   $direct_inputs
 set_input_delay  {*}$outside -max $scan_enable_max [get_ports scan_enable]
 set_input_delay  {*}$outside -min 0   [get_ports scan_enable]
 set_output_delay {*}$outside -max 300 $outputs
