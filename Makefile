@@ -41,6 +41,15 @@ check-bumps:
 check-bumps-bad:
 	bash scripts/bump_sources_bad.sh build/ddc_top/logs/floorplan.log signoff/ddc_top.bumps.toml build/check_bumps_bad
 
+# The top's hand-off LEF leaves the monitor keep-out free on M1 to M4; the
+# bad case is the LEF as first written, obstructed everywhere
+.PHONY: check-keepout-lef check-keepout-lef-bad
+check-keepout-lef:
+	python3 scripts/check_keepout_lef.py build/ddc_top/ddc_top.lef
+
+check-keepout-lef-bad:
+	! python3 scripts/check_keepout_lef.py build/ddc_top/ddc_top_bloated.lef
+
 check-vt:
 	openroad -python -exit scripts/check_vt_share.py build/ddc_tile/$(STAGE_ODB).odb 28
 	openroad -python -exit scripts/check_vt_share.py build/ddc_top/$(STAGE_ODB).odb 28

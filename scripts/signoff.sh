@@ -51,6 +51,8 @@ step signoff_top  taskset -c $CPUS signoff run signoff/ddc_top.toml -j $CORES --
 # ----------------------------------------------------------------------------
 
 step floorplan       make check-floorplan
+step keepout_lef     make check-keepout-lef
+step keepout_lef_bad make check-keepout-lef-bad
 step vt_share        make check-vt
 step stage_balance   make stage-slack
 step scan_flush      make scan-flush CPUS=$CPUS NUM_CORES=$CORES

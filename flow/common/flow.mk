@@ -131,12 +131,19 @@ tile-limits: tile-abstract
 	        $(BUILD)/ddc_tile/ddc_tile_$${corner}_limited.lib || exit 1; \
 	done
 
+# The LEF is written with every used layer obstructed, then opened over the
+# monitor keep-out (flow/ddc_top/keepout_lef.py); the first is kept as
+# ddc_top_bloated.lef for the check's bad case
+KEEPOUT_LEF = $(PROJECT)/flow/ddc_top/keepout_lef.py
+
 top-abstract: top-gds
 	@LEVEL=ddc_top PREVIOUS=final $(STAGE) ddc_top abstract final \
 	    "FLOW_CORNERS=slow $(OPENROAD) $(ABSTRACT_TCL) && \
 	     FLOW_CORNERS=typical $(OPENROAD) $(ABSTRACT_TCL) && \
-	     FLOW_CORNERS=fast $(OPENROAD) $(ABSTRACT_TCL)" \
-	    -- $(ABSTRACT_TCL) $(COMMON_TCL) $(PROJECT)/flow/ddc_top/ddc_top.sdc $(BUILD)/ddc_tile/abstract.key
+	     FLOW_CORNERS=fast $(OPENROAD) $(ABSTRACT_TCL) && \
+	     cp $(BUILD)/ddc_top/ddc_top.lef $(BUILD)/ddc_top/ddc_top_bloated.lef && \
+	     taskset -c $(CPUS) openroad -python -exit $(KEEPOUT_LEF) $(BUILD)/ddc_top/final.odb $(BUILD)/ddc_top/ddc_top.lef" \
+	    -- $(ABSTRACT_TCL) $(COMMON_TCL) $(PROJECT)/flow/ddc_top/ddc_top.sdc $(BUILD)/ddc_tile/abstract.key $(KEEPOUT_LEF)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
