@@ -106,10 +106,15 @@ Specification, section 2. A beat transfers at a ``clk`` edge at which valid
 and ready are both high. Neither ready depends on the other stream's valid.
 
 ``db_ready`` is low while the database input waits for the captured pixel that
-the next beat needs, and at a swath boundary while ``run`` is 0.
+the next beat needs, and at a swath boundary while ``run`` is 0 or while two
+accepted database swaths have no captured swath yet.
 ``cap_ready`` is low while the captured input's count of pixels in the queue
 or on their way to or from it reaches the queue's 128 entries. Both are low while the
 compute domain is in reset (section 8).
+
+A captured swath start must be accepted at least one cycle after the database
+swath start of the same swath. One accepted in the same edge or earlier has no
+database swath to match (section 7).
 
 The defect output gives one beat for every inspected column, with
 ``defect_valid`` high, and the receiver must take every beat. Beats may have
@@ -196,6 +201,9 @@ Bits    Field                  Access  Reset  Description
 31:5    none                   RO      0
 ======  =====================  ======  =====  ===================================================================
 
+A captured swath that is being dropped is not open, and ``idle`` is free while
+dropped captured beats arrive.
+
 4.4 Settings (0x008 to 0x01C)
 -----------------------------
 
@@ -246,9 +254,10 @@ table itself is not cleared by any reset.
 5.1 Run and Idle
 ----------------
 
-With ``run`` at 1, the database input accepts swath starts. With ``run`` at 0
-it accepts no new database swath start, and a swath in progress runs to its
-end. The captured input does not depend on ``run``.
+With ``run`` at 1, the database input accepts swath starts as ``db_ready``
+allows (section 2). With ``run`` at 0 it accepts no new database swath start,
+and a swath in progress runs to its end. The captured input does not depend on
+``run``.
 
 5.2 Settings and Commit
 -----------------------
@@ -324,7 +333,9 @@ Beat outside a swath (after a reset, or      Accepted and dropped, and the frami
 between the last beat of a swath and the     database this happens only while ``run`` is 1.
 next swath start)
 Captured swath with no database swath        The whole captured swath is accepted and dropped, and ``cap_swath_dropped`` is
-to match since the last compute reset        set instead of ``cap_framing_error``.
+to match since the last compute reset        set instead of ``cap_framing_error``. The dropped swath lasts until the first
+                                             swath start flag after its first six rows. A flag within those six rows is a
+                                             flag inside a swath.
 A stream that stops                          The block stalls with no time-out. A database swath waits for its captured
                                              pixels, and the output has gaps.
 ===========================================  ===============================================================================
@@ -345,7 +356,9 @@ Event                                        Outcome
                                              three ``clk`` edges after ``rst_n`` falls. Beats accepted before that and
                                              results in flight are lost, and ``defect_valid`` stays low until the first
                                              result after the reset.
-``rst_n`` falls during an APB access         The access, and every access that starts while the compute reset lasts,
+``rst_n`` falls during an APB access         An access that ``clk`` answers before the synchronised reset takes hold, or
+                                             in the first cycle of that reset, completes normally. Every other access in
+                                             progress, and every access that starts while the compute reset lasts,
                                              completes with ``apb_pslverr`` and has no effect. An access whose request
                                              reaches ``clk`` only after the compute reset has ended, as with a reset of
                                              minimum length in its setup phase, runs normally on the reset values.

@@ -224,8 +224,9 @@ Stage    Work
 Coefficients are double-buffered in the tile. Each bank holds one set of four
 64-bit words. The bank select is 0 at a swath start column and toggles at every
 other row-start column, aligned with the window in stage 1, so the windows of
-database row n use bank (n mod 2) of the swath. The window shifts only on a
-valid column, and the bank select holds across gaps.
+database row n use bank (n mod 2) of the swath. The bank select resets to 1,
+so bank 0 can be written before the first swath after a reset. The window
+shifts only on a valid column, and the bank select holds across gaps.
 
 The windows of database row n are centred on image row n-2, so they use set
 8s + zone(n-2). The kernel fetch reads that set during row n-1 and writes it
@@ -410,6 +411,9 @@ write flag and write data are held stable while a request is pending, and the
 read data and error are held stable in the other direction. The configuration
 registers, the status and the kernel table port all live in ``clk``.
 
+Either clock may stop outside a reset, and the block goes on from where it
+stopped when the clock runs again.
+
 6.2 Resets
 ----------
 
@@ -455,8 +459,8 @@ section 8.
 =================  ==============================================================  ==========================================
 Reset              Own domain                                                      Other domain
 =================  ==============================================================  ==========================================
-``rst_n`` alone    Every ``clk`` register, counter, valid and status bit returns   The APB side runs on, and refuses accesses
-                   to its reset value, and so do the settings copy and the swath   while the compute reset lasts.
+``rst_n`` alone    Every ``clk`` register, counter, valid and status bit returns   The APB side runs on, and its accesses are
+                   to its reset value, and so do the settings copy and the swath   refused as given below.
                    matching. SRAM contents are kept.
 ``presetn`` alone  The APB side returns to idle, and an access in progress is      No register changes. A request that
                    abandoned.                                                      ``clk`` has taken runs to its end.
