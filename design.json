@@ -70,7 +70,9 @@
       "+test=reset_both +seed=3",
       "+test=kernel_write",
       "+test=registers",
-      "+test=pause"
+      "+test=pause",
+      "+test=reset_flags",
+      "+test=dropped_swath"
     ],
     "timescale": "1ns/1ps"
   },

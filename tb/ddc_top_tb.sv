@@ -214,6 +214,15 @@ module ddc_top_tb;
     int cap_extra_swath   = -1;
     int cap_extra_offset  = -1;
     int cap_start_epoch   [0:MAX_SWATHS-1];
+    int capture_lag       = CAPTURE_LAG;
+    bit lockstep_checked  = 1'b0;
+
+    // captured swath with no database swath, sent between captured swaths
+    int cap_orphan_beats  = 0;
+    int cap_orphan_offset = 0;
+    int cap_orphan_limit  = 0;
+    int cap_orphan_flag   = -1;
+    bit cap_orphan_active = 1'b0;
 
     // database pause with the captured stream running ahead
     bit db_paused         = 1'b0;
@@ -237,6 +246,8 @@ module ddc_top_tb;
     int last_progress_cycle = 0;
     int measure_swath      = -1;
     int row_cycle          [0:MAX_ROWS-1];
+    int first_result_cycle [0:MAX_SWATHS-1];
+    int early_swath        = -1;
 
     // reset monitors
     int  reset_low_edges   = 0;
@@ -332,7 +343,6 @@ module ddc_top_tb;
         int    db_count;
         int    cap_count;
         int    expect_count;
-        int    base;
         int    height;
         int    line;
         folder = {"tests/cases/", case_name, "/"};
@@ -385,24 +395,43 @@ module ddc_top_tb;
         if (total_swaths > MAX_SWATHS) begin
             report_stuck("too many swaths");
         end
-        base = 0;
         for (int v = 0; v < total_swaths; v++) begin
-            swath_case[v]    = v % case_swaths;
-            height           = int'(config_memory[swath_case[v]][95:84]);
-            swath_beats[v]   = (height + 6) * ROW_BEATS;
-            swath_results[v] = height * ROW_RESULTS;
-            swath_base[v]    = base;
-            base             = base + swath_beats[v];
-            db_start_cycle[v]  = -1;
-            cap_start_epoch[v] = -1;
+            swath_case[v] = v % case_swaths;
         end
-        total_beats = base;
+        plan_swaths();
         for (int a = 0; a < 256; a++) begin
             table_known[a] = 1'b0;
             table_model[a] = '0;
         end
         $display("CASE %s: %0d swaths sent as %0d, %0d beats, %0d results each lap", case_name, case_swaths,
                  total_swaths, db_count, expect_count);
+    endtask
+
+    // Sizes and stream positions of the swaths named in swath_case
+    task automatic plan_swaths();
+        int base;
+        int height;
+        base = 0;
+        for (int v = 0; v < total_swaths; v++) begin
+            height                = int'(config_memory[swath_case[v]][95:84]);
+            swath_beats[v]        = (height + 6) * ROW_BEATS;
+            swath_results[v]      = height * ROW_RESULTS;
+            swath_base[v]         = base;
+            base                  = base + swath_beats[v];
+            db_start_cycle[v]     = -1;
+            cap_start_epoch[v]    = -1;
+            first_result_cycle[v] = -1;
+        end
+        total_beats = base;
+    endtask
+
+    // Sends one swath of the case the given number of times
+    task automatic repeat_case_swath(input int j, input int count);
+        total_swaths = count;
+        for (int v = 0; v < total_swaths; v++) begin
+            swath_case[v] = j;
+        end
+        plan_swaths();
     endtask
 
     function automatic logic [95:0] swath_config(input int v);
@@ -441,6 +470,15 @@ module ddc_top_tb;
 
         db_accepted  = (db_valid === 1'b1) && (db_ready === 1'b1);
         cap_accepted = (cap_valid === 1'b1) && (cap_ready === 1'b1);
+
+        // captured beat (n-2, c) taken with database beat (n, c)
+        if (lockstep_checked && db_accepted && !db_junk_active && db_swath >= resume_swath
+            && db_offset >= CAPTURE_LAG
+            && !(cap_accepted && !cap_junk_active && !cap_orphan_active && cap_swath == db_swath
+                 && cap_offset == db_offset - CAPTURE_LAG)) begin
+            report_error($sformatf("bench: database beat %0d of swath %0d taken without captured beat %0d",
+                                   db_offset, db_swath, db_offset - CAPTURE_LAG));
+        end
 
         // database beat taken
         if (db_accepted) begin
@@ -483,6 +521,15 @@ module ddc_top_tb;
                 cap_junk           = cap_junk - 1;
                 expect_cap_framing = 1'b1;
                 last_flag_cycle    = cycle;
+            end else if (cap_orphan_active) begin
+                if (cap_orphan_offset == 0) begin
+                    expect_cap_dropped = 1'b1;
+                    last_flag_cycle    = cycle;
+                end else if (cap_orphan_offset == cap_orphan_flag) begin
+                    expect_cap_framing = 1'b1;
+                    last_flag_cycle    = cycle;
+                end
+                cap_orphan_offset = cap_orphan_offset + 1;
             end else begin
                 if (cap_offset == 0) begin
                     cap_started                = cap_swath;
@@ -528,10 +575,20 @@ module ddc_top_tb;
                 cap_valid       <= 1'b1;
                 cap_swath_start <= 1'b0;
                 cap_data        <= {cap_random[15:0], cap_random, cap_random};
-                cap_junk_active = 1'b1;
+                cap_junk_active   = 1'b1;
+                cap_orphan_active = 1'b0;
+            end else if (streams_on && cap_orphan_offset < cap_orphan_beats && cap_offset == 0) begin
+                if (cap_orphan_offset < cap_orphan_limit) begin
+                    cap_random        = next_random(cap_random);
+                    cap_valid         <= 1'b1;
+                    cap_swath_start   <= (cap_orphan_offset == 0 || cap_orphan_offset == cap_orphan_flag);
+                    cap_data          <= {cap_random[15:0], ~cap_random, cap_random};
+                    cap_junk_active   = 1'b0;
+                    cap_orphan_active = 1'b1;
+                end
             end else if (streams_on && cap_swath < total_swaths) begin
                 global = swath_base[cap_swath] + cap_offset;
-                hold   = !((global + CAPTURE_LAG < db_offered) || (db_swath > cap_swath)
+                hold   = !((global + capture_lag < db_offered) || (db_swath > cap_swath)
                            || (cap_ahead && db_swath == cap_swath));
                 if (cap_offset == 0 && cap_swath > cap_start_allowed) begin
                     hold = 1'b1;
@@ -550,7 +607,8 @@ module ddc_top_tb;
                     cap_swath_start <= cap_memory[line][80]
                                        | (cap_swath == cap_extra_swath && cap_offset == cap_extra_offset);
                     cap_data        <= cap_memory[line][79:0];
-                    cap_junk_active = 1'b0;
+                    cap_junk_active   = 1'b0;
+                    cap_orphan_active = 1'b0;
                 end
             end
         end
@@ -639,6 +697,15 @@ module ddc_top_tb;
                     if (got !== expected) begin
                         report_mismatch(expected, got);
                     end
+                    if (exp_offset == 0) begin
+                        first_result_cycle[exp_swath] = cycle;
+                    end
+                    if (!captured_taken(exp_swath, exp_offset) && early_swath != exp_swath) begin
+                        early_swath = exp_swath;
+                        report_error($sformatf("result row %0d column %0d of swath %0d left before its captured pixel was sent (captured stream at swath %0d beat %0d)",
+                                               exp_offset / ROW_RESULTS + 3, exp_offset % ROW_RESULTS + 3, exp_swath,
+                                               cap_swath, cap_offset));
+                    end
                     if (exp_swath == measure_swath && exp_offset % ROW_RESULTS == 0) begin
                         row = exp_offset / ROW_RESULTS;
                         row_cycle[row] = cycle;
@@ -649,6 +716,21 @@ module ddc_top_tb;
             end
         end
     end
+
+    // Both frame flags go with defect_valid only, in reset too
+    always @(posedge clk) begin
+        if (outputs_judged && defect_valid === 1'b0
+            && (defect_row_start !== 1'b0 || defect_swath_start !== 1'b0)) begin
+            report_error($sformatf("defect_row_start %b and defect_swath_start %b with defect_valid low",
+                                   defect_row_start, defect_swath_start));
+        end
+    end
+
+    function automatic bit captured_taken(input int v, input int offset);
+        int beat;
+        beat = (offset / ROW_RESULTS + 3) * ROW_BEATS + offset % ROW_RESULTS + 3;
+        return cap_swath > v || (cap_swath == v && cap_offset > beat);
+    endfunction
 
     function automatic bit results_complete();
         int v;
@@ -1639,6 +1721,129 @@ module ddc_top_tb;
         finish_traffic();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Frame flags over a compute reset
+    // ------------------------------------------------------------------------
+
+    // swath of the swaths case with H = 3
+    localparam int FLAG_SWATH = 2;
+
+    task automatic compute_reset_before(input int edge_number, input int clocks);
+        do begin
+            @(negedge clk);
+        end while (cycle != edge_number);
+        rst_n = 1'b0;
+        repeat (clocks) @(negedge clk);
+        rst_n = 1'b1;
+        compute_reset_released();
+    endtask
+
+    // The first swath measures the edge at which its result (3, 3) leaves,
+    // counted from its database swath start. Each repeat is cut by rst_n
+    // falling half a cycle before the edge three, two and then one edges
+    // before that, and the last swath checks that the count still holds.
+    task automatic run_reset_flags();
+        int latency;
+        int due;
+        int v;
+        repeat_case_swath(FLAG_SWATH, 5);
+
+        // captured beat g offered with database beat g + 140
+        capture_lag      = CAPTURE_LAG - 1;
+        lockstep_checked = 1'b1;
+        program_kernel();
+        start_traffic();
+        configure_swath(0);
+        while (!swath_results_complete(0)) @(posedge clk);
+        latency = first_result_cycle[0] - db_start_cycle[0];
+        $display("FLAGS result (3, 3) of swath 0 left at edge %0d, %0d edges after its database swath start",
+                 first_result_cycle[0], latency);
+
+        configure_swath(1);
+        v = 1;
+        for (int early = 3; early >= 1; early--) begin
+            while (!(db_started >= v)) @(posedge clk);
+            due = db_start_cycle[v] + latency;
+            if (cycle >= due - early - 1) begin
+                report_stuck($sformatf("bench: swath %0d reached its reset point before the reset", v));
+            end
+            $display("FLAGS swath %0d: rst_n falls half a cycle before edge %0d, %0d before result (3, 3) at edge %0d",
+                     v, due - early, early, due);
+            compute_reset_before(due - early, 4);
+            resume_after_compute_reset(1'b0);
+            v = resume_swath;
+        end
+
+        while (!swath_results_complete(v)) @(posedge clk);
+        if (first_result_cycle[v] - db_start_cycle[v] != latency) begin
+            report_error($sformatf("bench: result (3, 3) of swath %0d left %0d edges after its start, not %0d", v,
+                                   first_result_cycle[v] - db_start_cycle[v], latency));
+        end
+        finish_traffic();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Swath start flag in a dropped captured swath
+    // ------------------------------------------------------------------------
+
+    localparam int DROPPED_BEATS = 8 * ROW_BEATS;
+
+    // The captured stream sends a swath of random pixels with its own swath
+    // start flag on beat 0 and a second one on beat flag_beat, and pauses
+    // before beat first_part until the limit is raised.
+    task automatic send_dropped_swath(input int flag_beat, input int first_part);
+        cap_orphan_offset = 0;
+        cap_orphan_flag   = flag_beat;
+        cap_orphan_limit  = first_part;
+        cap_orphan_beats  = DROPPED_BEATS;
+    endtask
+
+    task automatic run_dropped_swath();
+        program_kernel();
+        start_traffic();
+        configure_swath(0);
+        while (!(swath_results_complete(0) && cap_swath >= 1)) @(posedge clk);
+        wait_clk(50);
+        expect_register(STATUS, STATUS_IDLE, STATUS_PENDING | STATUS_IDLE);
+        expect_sticky_status();
+        clear_sticky_status();
+
+        // no database swath waiting, second flag on beat 200
+        send_dropped_swath(200, 200);
+        while (cap_orphan_offset < 200) @(posedge clk);
+        wait_clk(20);
+        expect_register(STATUS, STATUS_CAP_DROPPED, STATUS_STICKY);
+        write_register(STATUS, STATUS_CAP_DROPPED);
+        expect_cap_dropped = 1'b0;
+        expect_register(STATUS, 32'h0, STATUS_STICKY);
+        cap_orphan_limit = DROPPED_BEATS;
+        while (cap_orphan_offset < DROPPED_BEATS) @(posedge clk);
+        wait_clk(20);
+        expect_register(STATUS, STATUS_IDLE | STATUS_CAP_FRAMING);
+        if (results_seen != swath_results[0]) begin
+            report_error($sformatf("%0d results left during the dropped swath", results_seen - swath_results[0]));
+        end
+        clear_sticky_status();
+
+        // database swath accepted near beat 100, second flag on beat 300
+        write_settings(1);
+        write_register(CONTROL, 32'h3);
+        expect_register(STATUS, STATUS_PENDING, STATUS_PENDING);
+        send_dropped_swath(300, DROPPED_BEATS);
+        while (cap_orphan_offset < 100) @(posedge clk);
+        config_ready = 1;
+        while (!(db_started >= 1)) @(posedge clk);
+        $display("DROP database swath 1 accepted at beat %0d of the dropped captured swath", cap_orphan_offset);
+        if (cap_orphan_offset >= 300) begin
+            report_error("bench: database swath 1 accepted after the second flag of the dropped swath");
+        end
+        while (!swath_results_complete(1)) @(posedge clk);
+        expect_sticky_status();
+        clear_sticky_status();
+        configure_all(2);
+        finish_traffic();
+    endtask
+
     task automatic run_kernel_write();
         int          address;
         logic [63:0] original;
@@ -1840,6 +2045,7 @@ module ddc_top_tb;
             "fields":        case_name = "fields";
             "swaths":        case_name = "swaths";
             "pause":         case_name = "stalls";
+            "reset_flags":   case_name = "swaths";
             default:         case_name = "small";
         endcase
         case (test_name)
@@ -1858,7 +2064,7 @@ module ddc_top_tb;
         $display("TEST %s seed %0d", test_name, seed);
         case (test_name)
             "workload", "stalls", "zones", "fields", "swaths", "reset_compute", "reset_apb", "reset_both",
-            "kernel_write", "registers", "pause": ;
+            "kernel_write", "registers", "pause", "reset_flags", "dropped_swath": ;
             default: report_stuck({"unknown test ", test_name});
         endcase
 
@@ -1968,6 +2174,24 @@ module ddc_top_tb;
         wait_setup("registers", selected);
         if (selected) begin
             run_registers();
+            end_run();
+        end
+    end
+
+    initial begin
+        bit selected;
+        wait_setup("reset_flags", selected);
+        if (selected) begin
+            run_reset_flags();
+            end_run();
+        end
+    end
+
+    initial begin
+        bit selected;
+        wait_setup("dropped_swath", selected);
+        if (selected) begin
+            run_dropped_swath();
             end_run();
         end
     end
