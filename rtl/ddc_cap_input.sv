@@ -56,22 +56,28 @@ module ddc_cap_input (
     // Swath framing
     // ------------------------------------------------------------------------
 
-    // A swath start with no database swath to match opens a dropped swath,
-    // which lasts until the next swath start because its height is unknown
+    // A swath start with no database swath to match opens a dropped swath.
+    // Its height is unknown, so it lasts until the first swath start after
+    // its first six rows, the least that a swath can have. A flag within
+    // those rows is a flag inside a swath, and the beats are counted for it.
     logic        open;
     logic        dropping;
     logic [12:0] row;
     logic [6:0]  column;
     logic [12:0] last_row;
 
+    logic        drop_framed;
     logic        starting;
     logic        in_swath;
+    logic        in_drop;
     logic        row_end;
     logic        swath_end;
     logic        inspected;
 
-    assign starting  = input_valid & ~open & input_swath_start;
-    assign in_swath  = input_valid & open;
+    assign drop_framed = dropping & (row < 13'd6);
+    assign starting    = input_valid & ~open & ~drop_framed & input_swath_start;
+    assign in_swath    = input_valid & open;
+    assign in_drop     = input_valid & drop_framed;
     assign row_end   = column == 7'd69;
     assign swath_end = row_end & (row == last_row);
     assign match_pop = starting & match_valid;
@@ -107,6 +113,9 @@ module ddc_cap_input (
                 open   <= ~swath_end;
                 row    <= row_end ? row + 13'd1 : row;
                 column <= row_end ? 7'd0 : column + 7'd1;
+            end else if (in_drop) begin
+                row    <= row_end ? row + 13'd1 : row;
+                column <= row_end ? 7'd0 : column + 7'd1;
             end
         end
     end
@@ -116,7 +125,7 @@ module ddc_cap_input (
             cap_framing_error <= 1'b0;
             cap_swath_dropped <= 1'b0;
         end else begin
-            cap_framing_error <= input_valid & (open ? input_swath_start : ~input_swath_start & ~dropping);
+            cap_framing_error <= input_valid & (open | drop_framed ? input_swath_start : ~input_swath_start & ~dropping);
             cap_swath_dropped <= starting & ~match_valid;
         end
     end

@@ -111,10 +111,16 @@ module ddc_top (
     logic cap_ready_unit;
 
     logic defect_valid_unit;
+    logic defect_row_start_unit;
+    logic defect_swath_start_unit;
 
-    assign db_ready     = db_ready_unit & compute_rst_n;
-    assign cap_ready    = cap_ready_unit & compute_rst_n;
-    assign defect_valid = defect_valid_unit & output_rst_n;
+    // The output stage's reset comes a cycle after the synchroniser's, so
+    // its flags are gated with defect_valid or they leave one beat alone
+    assign db_ready           = db_ready_unit & compute_rst_n;
+    assign cap_ready          = cap_ready_unit & compute_rst_n;
+    assign defect_valid       = defect_valid_unit & output_rst_n;
+    assign defect_row_start   = defect_row_start_unit & output_rst_n;
+    assign defect_swath_start = defect_swath_start_unit & output_rst_n;
 
     // The top's own chains are stitched after synthesis
     assign scan_out[35:32] = 4'b0000;
@@ -916,8 +922,8 @@ module ddc_top (
         .lane_swath_start   (lane_swath_start),
         .lane_data          (lane_data),
         .defect_valid       (defect_valid_unit),
-        .defect_row_start   (defect_row_start),
-        .defect_swath_start (defect_swath_start),
+        .defect_row_start   (defect_row_start_unit),
+        .defect_swath_start (defect_swath_start_unit),
         .defect_data        (defect_data)
     );
 
