@@ -62,8 +62,7 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +case=zones",
-      "+test=zones",
-      "+test=fields",
+      "+test=zones,fields",
       "+test=swaths",
       "+test=reset_compute",
       "+test=reset_apb",
@@ -71,8 +70,7 @@
       "+test=kernel_write",
       "+test=registers",
       "+test=pause",
-      "+test=reset_flags",
-      "+test=dropped_swath"
+      "+test=reset_flags,dropped_swath"
     ],
     "timescale": "1ns/1ps"
   },

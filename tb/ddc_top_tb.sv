@@ -266,7 +266,6 @@ module ddc_top_tb;
     bit  fork_error;
     bit  fork_aborted;
     int  watchdog_cycles   = 400000;
-    bit  setup_done        = 1'b0;
 
     // ------------------------------------------------------------------------
     // Reporting
@@ -285,14 +284,28 @@ module ddc_top_tb;
     // a failure may still run. It reports nothing more.
     bit finished = 1'b0;
 
+    // counts at the start of the current test of the list
+    int  test_errors_base     = 0;
+    int  test_mismatches_base = 0;
+    int  test_apb_base        = 0;
+    bit  test_reported        = 1'b0;
+
+    task automatic report_test();
+        if (test_reported) begin
+            return;
+        end
+        test_reported = 1'b1;
+        $display("RESULT test=%s case=%s swaths=%0d results=%0d skipped=%0d mismatches=%0d apb=%0d errors=%0d cycles=%0d",
+                 test_name, case_name, total_swaths, results_seen, results_skipped, mismatches - test_mismatches_base,
+                 apb_accesses - test_apb_base, errors - test_errors_base, cycle);
+    endtask
+
     task automatic finish_run();
         if (finished) begin
             return;
         end
         finished = 1'b1;
-        $display("RESULT test=%s case=%s swaths=%0d results=%0d skipped=%0d mismatches=%0d apb=%0d errors=%0d cycles=%0d",
-                 test_name, case_name, total_swaths, results_seen, results_skipped, mismatches, apb_accesses,
-                 errors, cycle);
+        report_test();
         $display("FIGURE cycles %0d", cycle);
         if (errors == 0 && mismatches == 0) begin
             $display("BENCH PASS");
@@ -2032,12 +2045,78 @@ module ddc_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Main
+    // Test list
     // ------------------------------------------------------------------------
 
-    initial begin
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed));
+    // Sources, checker and expected status go back to the values that their
+    // declarations give, so that the next test of a list starts as a run does
+    task automatic clear_test_state();
+        streams_on          = 1'b0;
+        config_ready        = -1;
+        cap_start_allowed   = MAX_SWATHS;
+        gap_percent         = 0;
+        resume_swath        = 0;
+
+        db_swath            = 0;
+        db_offset           = 0;
+        db_offered          = 0;
+        db_started          = -1;
+        db_junk             = 0;
+        db_junk_active      = 1'b0;
+        db_gap              = 0;
+        db_extra_swath      = -1;
+        db_extra_offset     = -1;
+        db_forbidden        = 1'b0;
+        db_ready_low_due    = 1'b0;
+        db_steady_swath     = -1;
+        db_ready_drops      = 0;
+
+        cap_swath           = 0;
+        cap_offset          = 0;
+        cap_started         = -1;
+        cap_junk            = 0;
+        cap_junk_active     = 1'b0;
+        cap_gap             = 0;
+        cap_extra_swath     = -1;
+        cap_extra_offset    = -1;
+        capture_lag         = CAPTURE_LAG;
+        lockstep_checked    = 1'b0;
+
+        cap_orphan_beats    = 0;
+        cap_orphan_offset   = 0;
+        cap_orphan_limit    = 0;
+        cap_orphan_flag     = -1;
+        cap_orphan_active   = 1'b0;
+
+        db_paused           = 1'b0;
+        cap_ahead           = 1'b0;
+        queue_taken         = 0;
+        queue_needed        = 0;
+        queue_most          = 0;
+        cap_held_off        = 0;
+
+        expect_db_framing   = 1'b0;
+        expect_cap_framing  = 1'b0;
+        expect_cap_dropped  = 1'b0;
+        last_flag_cycle     = cycle;
+
+        exp_swath           = 0;
+        exp_offset          = 0;
+        results_seen        = 0;
+        results_skipped     = 0;
+        last_progress_cycle = cycle;
+        measure_swath       = -1;
+        early_swath         = -1;
+
+        test_errors_base     = errors;
+        test_mismatches_base = mismatches;
+        test_apb_base        = apb_accesses;
+        test_reported        = 1'b0;
+    endtask
+
+    // Case and laps of a test, unless the plusargs name them
+    task automatic select_test(input string name);
+        test_name = name;
         case (test_name)
             "workload":      case_name = "workload";
             "stalls":        case_name = "stalls";
@@ -2057,7 +2136,6 @@ module ddc_top_tb;
         endcase
         void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("laps=%d", laps));
-        void'($value$plusargs("watchdog=%d", watchdog_cycles));
         db_random   = next_random(seed * 32'h9E37_79B9 + 32'h1111);
         cap_random  = next_random(seed * 32'h85EB_CA6B + 32'h2222);
         main_random = next_random(seed * 32'hC2B2_AE35 + 32'h3333);
@@ -2067,133 +2145,137 @@ module ddc_top_tb;
             "kernel_write", "registers", "pause", "reset_flags", "dropped_swath": ;
             default: report_stuck({"unknown test ", test_name});
         endcase
-
-        load_case();
-        initial_reset();
-        setup_done = 1'b1;
-    end
-
-    // Each run has its own process, which keeps the compiled bench small.
-
-    task automatic wait_setup(input string name, output bit selected);
-        while (!setup_done) @(posedge clk);
-        selected = (test_name == name);
     endtask
 
-    task automatic end_run();
-        if (!results_complete()) begin
-            report_error("not every result arrived");
+    // ------------------------------------------------------------------------
+    // Main
+    // ------------------------------------------------------------------------
+
+    // +test takes a comma-separated list. The tests run in turn, each on its
+    // own case, with a compute reset of minimum length between two of them.
+    string test_list [$];
+    string test_now  = "";
+    bit    test_done = 1'b0;
+    event  test_start;
+
+    initial begin
+        string list;
+        int    first;
+        list = "workload";
+        void'($value$plusargs("test=%s", list));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("watchdog=%d", watchdog_cycles));
+        first = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list.getc(i) == ",") begin
+                test_list.push_back(list.substr(first, i - 1));
+                first = i + 1;
+            end
+        end
+
+        for (int t = 0; t < test_list.size(); t++) begin
+            select_test(test_list[t]);
+            if (t == 0) begin
+                load_case();
+                initial_reset();
+            end else begin
+                clear_test_state();
+                compute_reset(4);
+                load_case();
+                align_after_compute_reset();
+                repeat (3) @(posedge pclk);
+            end
+            test_now  = test_name;
+            test_done = 1'b0;
+            -> test_start;
+            while (!test_done) @(posedge clk);
+            test_now = "";
+            if (!results_complete()) begin
+                report_error("not every result arrived");
+            end
+            report_test();
         end
         finish_run();
+    end
+
+    // Each test has its own process, which keeps the compiled bench small
+
+    task automatic wait_test(input string name, input string other = "");
+        do begin
+            @(test_start);
+        end while (!(test_now == name || test_now == other));
     endtask
 
-    initial begin
-        bit selected;
-        wait_setup("workload", selected);
-        if (selected) begin
-            run_workload();
-            end_run();
-        end
+    initial forever begin
+        wait_test("workload");
+        run_workload();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("stalls", selected);
-        if (selected) begin
-            run_stalls();
-            end_run();
-        end
+    initial forever begin
+        wait_test("stalls");
+        run_stalls();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        while (!setup_done) @(posedge clk);
-        selected = (test_name == "zones" || test_name == "fields");
-        if (selected) begin
-            run_plain();
-            end_run();
-        end
+    initial forever begin
+        wait_test("zones", "fields");
+        run_plain();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("swaths", selected);
-        if (selected) begin
-            run_swaths();
-            end_run();
-        end
+    initial forever begin
+        wait_test("swaths");
+        run_swaths();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("reset_compute", selected);
-        if (selected) begin
-            run_reset_compute();
-            end_run();
-        end
+    initial forever begin
+        wait_test("reset_compute");
+        run_reset_compute();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("reset_apb", selected);
-        if (selected) begin
-            run_reset_apb();
-            end_run();
-        end
+    initial forever begin
+        wait_test("reset_apb");
+        run_reset_apb();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("reset_both", selected);
-        if (selected) begin
-            run_reset_both();
-            end_run();
-        end
+    initial forever begin
+        wait_test("reset_both");
+        run_reset_both();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("pause", selected);
-        if (selected) begin
-            run_pause();
-            end_run();
-        end
+    initial forever begin
+        wait_test("pause");
+        run_pause();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("kernel_write", selected);
-        if (selected) begin
-            run_kernel_write();
-            end_run();
-        end
+    initial forever begin
+        wait_test("kernel_write");
+        run_kernel_write();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("registers", selected);
-        if (selected) begin
-            run_registers();
-            end_run();
-        end
+    initial forever begin
+        wait_test("registers");
+        run_registers();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("reset_flags", selected);
-        if (selected) begin
-            run_reset_flags();
-            end_run();
-        end
+    initial forever begin
+        wait_test("reset_flags");
+        run_reset_flags();
+        test_done = 1'b1;
     end
 
-    initial begin
-        bit selected;
-        wait_setup("dropped_swath", selected);
-        if (selected) begin
-            run_dropped_swath();
-            end_run();
-        end
+    initial forever begin
+        wait_test("dropped_swath");
+        run_dropped_swath();
+        test_done = 1'b1;
     end
 
 endmodule
