@@ -931,31 +931,41 @@ macros and the kernel table in a column of 176.4 um. The east edge holds five
 
 The reference model and this specification come before the RTL. The top's
 testbench is self-checking and is written from this specification and the
-Ulladulla-DDC Interface. Its runs are listed below.
+Ulladulla-DDC Interface. A run names one test or a comma-separated list of
+tests, which run in turn on their own vectors with a compute reset of minimum
+length between two of them. The runs are listed below.
 
-==================  ===========================================================================
-Run                 Content
-==================  ===========================================================================
-``workload``        sustained traffic, measures the throughput of section 4.6, gives activity
-``stalls``          random valid gaps on both streams
-``zones``           a new zone on every row, with the bank assertion of section 4.3
-``fields``          clear, dark and saturating fields
-``swaths``          back-to-back swaths with new gain, flare, thresholds and H, a commit in
-                    every position, a commit between the database and captured swath starts
-``reset_compute``   ``rst_n`` alone in mid-traffic at minimum length, ``rst_n`` alone in every
-                    ``pclk`` cycle of a read and of a kernel write, accesses in the first
-                    ``pclk`` cycle after, a reset between the database and captured swath
-                    starts
-``reset_apb``       ``presetn`` alone in each cycle of an APB handshake at minimum length,
-                    an access in the first ``pclk`` cycle after, before the synchronised
-                    release
-``reset_both``      both resets together from a random start state, then normal traffic
-``kernel_write``    kernel writes while running and while stopped but not idle, the run bit
-``registers``       every register, unmapped offsets, write-one-to-clear bits, framing errors
-``pause``           the database paused for 80 cycles with the captured stream at full rate,
-                    ``cap_ready`` holding it off at the queue's 128 entries, then the same
-                    pause ended by a compute reset
-==================  ===========================================================================
+===============================  ===========================================================================
+Run                              Content
+===============================  ===========================================================================
+``workload``                     sustained traffic, measures the throughput of section 4.6, gives activity
+``stalls``                       random valid gaps on both streams, in two runs (seed 1, and seed 2 on
+                                 the vectors of ``zones``)
+``zones,fields``                 a new zone on every row, with the bank assertion of section 4.3, then
+                                 clear, dark and saturating fields
+``swaths``                       back-to-back swaths with new gain, flare, thresholds and H, a commit in
+                                 every position, a commit between the database and captured swath starts
+``reset_compute``                ``rst_n`` alone in mid-traffic at minimum length, ``rst_n`` alone in every
+                                 ``pclk`` cycle of a read and of a kernel write, accesses in the first
+                                 ``pclk`` cycle after, a reset between the database and captured swath
+                                 starts
+``reset_apb``                    ``presetn`` alone in each cycle of an APB handshake at minimum length,
+                                 an access in the first ``pclk`` cycle after, before the synchronised
+                                 release
+``reset_both``                   both resets together from a random start state, then normal traffic
+``kernel_write``                 kernel writes while running and while stopped but not idle, the run bit
+``registers``                    every register, unmapped offsets, write-one-to-clear bits, framing errors
+``pause``                        the database paused for 80 cycles with the captured stream at full rate,
+                                 ``cap_ready`` holding it off at the queue's 128 entries, then the same
+                                 pause ended by a compute reset
+``reset_flags,dropped_swath``    ``rst_n`` three, two and one edges before a result with both frame
+                                 flags, then a swath start flag inside a dropped captured swath, with
+                                 no database swath waiting and with one accepted before the flag
+===============================  ===========================================================================
+
+Every run checks that ``defect_row_start`` and ``defect_swath_start`` are low
+whenever ``defect_valid`` is low, and that no result leaves before its captured
+pixel was sent.
 
 The tile has its own testbench, which checks every prediction against the
 model and asserts the 14-cycle latency. It also predicts ``pred_data`` in
