@@ -960,7 +960,8 @@ Run                              Content
                                  pause ended by a compute reset
 ``reset_flags,dropped_swath``    ``rst_n`` three, two and one edges before a result with both frame
                                  flags, then a swath start flag inside a dropped captured swath, with
-                                 no database swath waiting and with one accepted before the flag
+                                 no database swath waiting and with one accepted before the flag, and
+                                 on the last beat of a six-row dropped swath
 ===============================  ===========================================================================
 
 Every run checks that ``defect_row_start`` and ``defect_swath_start`` are low

@@ -1799,16 +1799,17 @@ module ddc_top_tb;
     // Swath start flag in a dropped captured swath
     // ------------------------------------------------------------------------
 
-    localparam int DROPPED_BEATS = 8 * ROW_BEATS;
+    localparam int DROPPED_BEATS  = 8 * ROW_BEATS;
+    localparam int SHORTEST_BEATS = 6 * ROW_BEATS;
 
     // The captured stream sends a swath of random pixels with its own swath
     // start flag on beat 0 and a second one on beat flag_beat, and pauses
     // before beat first_part until the limit is raised.
-    task automatic send_dropped_swath(input int flag_beat, input int first_part);
+    task automatic send_dropped_swath(input int flag_beat, input int first_part, input int beats = DROPPED_BEATS);
         cap_orphan_offset = 0;
         cap_orphan_flag   = flag_beat;
         cap_orphan_limit  = first_part;
-        cap_orphan_beats  = DROPPED_BEATS;
+        cap_orphan_beats  = beats;
     endtask
 
     task automatic run_dropped_swath();
@@ -1853,7 +1854,21 @@ module ddc_top_tb;
         while (!swath_results_complete(1)) @(posedge clk);
         expect_sticky_status();
         clear_sticky_status();
-        configure_all(2);
+
+        // The dropped swath has six rows, the least a swath can have, and a
+        // second flag on its last beat. That flag is still inside it, and the
+        // flag of captured swath 2 right after it is the next swath start.
+        write_settings(2);
+        write_register(CONTROL, 32'h3);
+        expect_register(STATUS, STATUS_PENDING, STATUS_PENDING);
+        send_dropped_swath(SHORTEST_BEATS - 1, SHORTEST_BEATS, SHORTEST_BEATS);
+        while (cap_orphan_offset < 100) @(posedge clk);
+        config_ready = 2;
+        while (!(db_started >= 2)) @(posedge clk);
+        $display("DROP database swath 2 accepted at beat %0d of the six-row dropped captured swath", cap_orphan_offset);
+        if (cap_orphan_offset >= SHORTEST_BEATS - 1) begin
+            report_error("bench: database swath 2 accepted after the last beat of the six-row dropped swath");
+        end
         finish_traffic();
     endtask
 
