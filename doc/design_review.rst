@@ -36,7 +36,7 @@ check that ran and missed is marked as open. The findings are listed below.
      - high
      - ``i = min(4095, ((q * g + 8192) >> 14) + f)``, which gives 4064 for a
        clear field at unity gain.
-     - ``ddc_top_tb +test=fields``, ``ddc_tile_tb +test=extreme``
+     - ``ddc_top_tb +test=zones,fields`` (its ``fields`` part), ``ddc_tile_tb +test=extreme``
    * - R2
      - Settings copied at the database swath start reached the tiles and lanes
        while the last columns of the previous swath were in flight, so about 20
@@ -61,7 +61,7 @@ check that ran and missed is marked as open. The findings are listed below.
      - Every coefficient write names its target bank, the tile asserts that no
        write reaches the bank in use, and the bench changes the zone on every
        row.
-     - ``ddc_top_tb +test=zones``, the tile's bank assertion in every run,
+     - ``ddc_top_tb +test=zones,fields`` (its ``zones`` part), the tile's bank assertion in every run,
        ``ddc_tile_tb +test=late``
    * - R5
      - A counter behind a clock gate that opens only on accepted beats kept its

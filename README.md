@@ -95,6 +95,33 @@ own checks at `5e5a7c7`, which change no input of a flow stage), and
 | DRC, LVS | no error | tile passes; top LVS passes, 3 router markers and 4 deck markers at one spot of the clock trunk (open); 0 router markers in `signoff_10`, and the deck passes on its 150 windows | `signoff_09`, `signoff_10` |
 | Flat timing (own check) | every corner, both modes | fails: setup +20.5 ps at SS, hold -7.9 ps at FF on one crossing and -1.2 ps inside tile 5 (open; +1.1 ps in `signoff_08`, -173.9 ps in `signoff_10`) | `signoff_09`, `signoff_10` (`make flat-timing`) |
 
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` at both levels signs the design off. It also needs
+OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD,
+Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout
+(`$PYTHON_EXE` with its Python module) and Python 3.11.
+
+## Use
+
+| Command | Does |
+|---------|------|
+| `make ci` | the test command (`.ci/run` calls it): function checks of both levels, the tile through global placement, early sign-off of both levels, floorplan and Vt checks |
+| `make signoff` | both levels from the checkout to GDS, `signoff` on each, then the own checks; about two and a half hours at 8 threads |
+| `make route`, `make views` | both levels to GDS; the hand-off views under `build/views`: GDS, LEF, Liberty at each corner, netlist, SPEF under each corner's name (the kit has one set of extraction rules) and the SDC of each mode; `TOP_ECO=1` adds the ECO stage on the top's routed database, off by default (`signoff/pending`, item `top_route`) |
+| `make top-global-route` | the top to global routing alone, to judge a run before detailed routing |
+| `make tile-limits` | the tile's views with the 320 ps input transition limit that its timing model leaves out, which the top's sign-off reads (`scripts/tile_limits.py`) |
+| `make lib-vs-flat` | the top's Liberty views against flat timing of its routed database at each corner, for a few port paths (integration notes, section 11.3) |
+| `make check-floorplan`, `make check-vt`, `make check-bumps`, `make check-keepout-lef`, `make stage-slack`, `make clock-report`, `make scan-flush`, `make reset-x`, `make flat-timing` | the own checks; each has a bad case that must fail (`check-floorplan` in CI, `check-bumps-bad`, `check-keepout-lef-bad`, `scan-flush-bad`, and the `_bad` scripts in `scripts/`) |
+| `make stage-slack`, `make cloned-registers` | the hand-off's per-stage slack report and list of cloned registers, from the routed tile |
+| `make vectors` | rewrites the generated vectors in `tests/cases` from the model |
+
+The specification is `doc/spec.rst` (the frozen outlines in section 7.1),
+the ports and registers are in `doc/interface.rst`, the integration notes in
+`doc/integration.rst`, and the review findings with their tests are in
+`doc/design_review.rst`. Run records are in `runs/`.
+
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`, which records it; its design,
