@@ -119,8 +119,9 @@ timing model that the flow writes has none.
 
 The layers that each level uses are given below. The abstract LEF of each
 level obstructs every layer it uses over the outline, less a margin of up to
-2.16 um at some edges where the block has no shapes, so a parent routes over
-the block only on the layers above those.
+2.16 um at some edges where the block has no shapes and, at the top, less the
+keep-out (section 4), so a parent routes over the block only on the layers
+above those.
 
 =======  =================  ================================================  ======================
 Level    Signal routing     Supply                                            LEF obstruction
@@ -140,8 +141,9 @@ The northeast corner of the top holds a 24 x 24 um keep-out for the chip's
 process and temperature monitor (Ulladulla-DDC Specification, section 7.2).
 The block places no cell, row or rail in it and no wire of its own on M1 to
 M4, which are left to the monitor and its connections from the north and
-east edges. The block's supply grid runs across it above M4, as shown below
-for the routed top of run ``signoff_02``.
+east edges. The block's supply grid runs across it above M4. The table below
+gives the block's shapes inside the keep-out in the routed top of run
+``signoff_11``.
 
 =======  ===================================================================
 Layer    Use by the block inside the keep-out
@@ -150,16 +152,21 @@ M1       none
 M2       none
 M3       none
 M4       none
-M5       VDD and VSS straps, vias to M6
-M6       VDD and VSS straps, vias to M7
-M7       VDD and VSS straps, vias to M8
-M8       VDD and VSS mesh, vias to M9
-M9       VDD and VSS mesh (supply pins)
+M5       VDD and VSS straps (4 each), vias to M6
+M6       VDD and VSS straps (4 each), vias to M7
+M7       VDD and VSS straps (2 each), vias to M8
+M8       VDD and VSS mesh (2 each), vias to M9
+M9       VDD and VSS mesh (3 and 2), the supply pins
 =======  ===================================================================
 
-No signal wire of the block entered the keep-out in that run. The flow
-obstructs only M1 to M4 there, so the top's router may in principle use M5 to
-M7 over it. The monitor must therefore not rely on M5 and above.
+No signal wire of the block enters the keep-out in that run. The flow
+obstructs only M1 to M4 there, so the top's router may use M5 to M7 over it
+in another run, and the monitor must not rely on M5 and above.
+
+The top's LEF shows the same. It leaves the keep-out free on M1 to M4 and
+on the cuts V1 to V3, and obstructs M5 to M9 there only where the block has
+a wire or via (40, 56, 28, 22 and 15 rectangles in run ``signoff_11``). Over
+the rest of the outline every used layer is obstructed whole.
 
 5 Power
 =======
@@ -518,30 +525,25 @@ figure. The full list is kept in ``signoff/pending``.
 =================  ===================================================================  ====================
 Item               Figure                                                               Run
 =================  ===================================================================  ====================
-tile inputs        12 column data inputs of tiles 2, 3 and 7 over the 320 ps slew       ``signoff_09``
-                   limit at SS, 326 to 383 ps, and four other tile inputs (404.7 ps
-                   at ``u_tile_5/scan_in[0]``); the shared inputs pass through the
-                   tiles and none is over (33 column data in ``signoff_08``, 314
-                   tile inputs in ``signoff_07``, section 3.2)
-``top_slew``       11 other pins over the limit at SS, worst 498.6 ps, two capture      ``signoff_09``
-                   registers of the crossing ``u_cross_east_active_height``, five
-                   inputs of the bus repeaters and four cells in the strips
+tile inputs        16 column data inputs of tiles 3 and 7 over the 320 ps slew limit    ``signoff_11``
+                   at SS, 324.9 to 424.7 ps, and ``u_tile_3/scan_in[0]`` (323.0 ps);
+                   the shared inputs pass through the tiles and none is over
+                   (section 3.2)
+``top_slew``       8 other pins over the limit at SS, 320.7 to 367.1 ps: two crossing   ``signoff_11``
+                   capture buffers, two wire buffers, two bus repeaters' inputs, a
+                   long-net driver and a far-load buffer
 ``tile clocks``    the tiles' clock pins see 42 to 126 ps of transition at SS with a    ``signoff_10``
                    driver for each tile column (72 to 158 ps in ``signoff_09``), read
-                   by a probe with sign-off's extraction
-top hold           -7.9 ps at FF on the crossing ``u_cross_east_active_threshold``      ``signoff_09``
-                   bit 9; the tile chains' ``scan_in`` paths pass
-top routing        detailed routing ends at 0 markers in ``signoff_10``; 3 router       ``signoff_10``
-                   markers and 4 deck markers on M4 at the clock trunk's east feed in
-                   ``signoff_09``
-east clock feed    in ``signoff_10`` the feed ran 453 um in place of 260 and the east   ``signoff_10``
-                   strip was clocked about 277 ps late (hold -173.9 ps, port skew
-                   142.5 ps); the fix is not yet run
+                   by a probe with sign-off's extraction; not read in ``signoff_11``
+top hold           -10.8 ps at SS, -3.8 ps at FF, at 12 input registers of              ``signoff_11``
+                   ``cap_data``, which are clocked 54 ps after the mean arrival that
+                   the port budget counts from; the crossings and the tile chains'
+                   ``scan_in`` paths pass
+clock slew         62.1 ps at TT against 60 ps at 4 read registers of the captured      ``signoff_11``
+                   queue, behind one leaf of its gated read clock
 ``top_route``      the top's ECO stage routes only the edited nets and keeps every      ``top_trials_09``
                    other wire, but fails while slew misses remain on bus nets that it
                    may not touch, so ``make signoff`` runs without it
 views              the Liberty views hold no on-chip variation derate (section 11.3)    ``signoff_07``
-LEF keep-out       the top's LEF obstructs M1 to M4 over the keep-out too, so the       ``signoff_02``
-                   monitor site does not show as free
 SDC                the SDC needs the sign-off installation's ``sdc.tcl``                none
 =================  ===================================================================  ====================

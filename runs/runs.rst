@@ -61,6 +61,8 @@ signoff_09      ddc_top   sign-off     +20.5        0           -7.9      3     
 top_trials_09   both      trials       n/a          n/a         n/a       n/a      n/a
 signoff_10      ddc_tile  sign-off     +244.5       0           +9.2      0        2,928.6
 signoff_10      ddc_top   sign-off     -40.1        -347.0      -168.6    0        5,720.7
+signoff_11      ddc_tile  sign-off     +250.5       0           +4.2      0        2,930.4
+signoff_11      ddc_top   sign-off     +35.3        0           -3.8      0        5,765.4
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -245,3 +247,18 @@ beside the own checks of ``signoff_09`` on the same cores.
 ``make ci`` ran from a fresh clone with an empty ``HOME`` through
 ``.ci/run`` at commit ``55b80cd``: 15 passed, 0 failed, in about 12
 minutes.
+
+``signoff_11`` is ``make signoff`` in a clean clone on a new machine, the
+tile at commit ``5b8b2d4`` and the top at ``0cc526a``, with the repairs of
+the output flags in reset, the framing of a dropped captured swath, the
+top LEF's keep-out and the tile's least input delay at its scan and reset
+inputs: ``SIGNOFF PASS ddc_tile`` (hold +4.2 ps with the new budget),
+``SIGNOFF OPEN ddc_top``; setup, port skew, routing, the deck and LVS
+pass, and hold (-10.8 ps at SS at the ``cap_data`` input registers),
+clock slew (62.1 ps at TT at 4 pins) and slew (25 pins) are open. Hold
+in the table is at FF; the worst corner is SS.
+
+``make ci`` ran from a fresh clone with an empty ``HOME`` through
+``.ci/run`` at commit ``bf1b60d``: 15 passed, 0 failed, in about 16
+minutes, beside the top's detailed routing of ``signoff_11`` on the same
+cores.

@@ -9,9 +9,9 @@ whose residual is large for its neighbourhood. It is hardened on ASAP7 at a
 eight times, and `ddc_top`, which holds the tiles, the feeders, the eight
 lanes, the APB3 registers and all ten SRAMs.
 
-![ddc_top after routing](runs/signoff_09.png)
+![ddc_top after routing](runs/signoff_11.png)
 
-The picture shows the routed `ddc_top` of run `signoff_09`, at the frozen
+The picture shows the routed `ddc_top` of run `signoff_11`, at the frozen
 outline: the eight tiles in two rows, the SRAMs at the west and east edges,
 and the strips of top logic beside them, with its LVT, RVT and SLVT cells in
 three colours.
@@ -19,47 +19,40 @@ three colours.
 ## Status
 
 The design is **not signed off**. Release 1.0 (below) is made from the
-best routed database, that of run `signoff_07`, with its open items. The
-RTL is frozen at commit `783fb32`, and the outlines at 52.056 x 102.060 um
-(tile) and 333.576 x 218.700 um (top), as constants of the floorplan
-scripts. Three RTL changes followed the freeze, each with its reason in
-its commit: register-to-register crossings between the strips (`a81a430`,
-for the slew misses), the lane's threshold select in stage 3 (`a12a861`,
-for the top's setup miss) and a reset for each half of the APB handshake
-(`acc94ef`, for the four-state check). A fourth, after the release, gives
-each tile feedthroughs for the 94 inputs that a tile row shares, so that
-the top chains them from tile to tile (`0728102`, for the tile inputs'
-slew, review C11).
+best routed database of its time, that of run `signoff_07`, with its open
+items. The RTL is frozen at commit `783fb32`, and the outlines at 52.056 x
+102.060 um (tile) and 333.576 x 218.700 um (top), as constants of the
+floorplan scripts. Five RTL changes followed the freeze, each with its
+reason in its commit: register-to-register crossings between the strips
+(`a81a430`, for the slew misses), the lane's threshold select in stage 3
+(`a12a861`, for the top's setup miss), a reset for each half of the APB
+handshake (`acc94ef`, for the four-state check), feedthroughs for the 94
+inputs that a tile row shares (`0728102`, for the tile inputs' slew,
+review C11), and the output flags gated in reset with a dropped captured
+swath framed by its first six rows (`0cc526a`, for two faults against the
+Ulladulla-DDC Interface, sections 2 and 7, each with a bench test that
+fails without it).
 
-- Run `signoff_10` (`make signoff` in a clean clone, restarted at commit
-  `935186d` with the unchanged stages kept; record `runs/signoff_10.rst`)
-  is the latest and a step back at the top: `SIGNOFF PASS ddc_tile` (hold
-  +9.2 ps) and `SIGNOFF FAIL ddc_top`. Its thinned M6 tracks over the
-  tiles pushed the long nets into the channel and onto M5 (148 slew pins
-  at SS, worst 774.6 ps) and made the east clock feed detour to 453 um, so
-  the east strip was clocked about 277 ps late (hold -173.9 ps, port skew
-  142.5 ps). Detailed routing ended at 0 markers, and the tiles' clock pins
-  see 42 to 126 ps with a driver for each tile column. Commit `f826ef4`
-  takes the thinning out again; it has not been run.
-- Run `signoff_09` (`make signoff` in a clean clone at commit `bbf6689`,
-  from synthesis; record `runs/signoff_09.rst`) holds the best top:
-  `SIGNOFF PASS ddc_tile` and `SIGNOFF FAIL ddc_top`. Slew is open with
-  27 pins over 320 ps at SS against 44 in `signoff_08` (12 column data of
-  tiles 2, 3 and 7, up to 383 ps, two capture registers of a crossing at
-  456 and 499 ps, five inputs of the new bus repeaters, four tile inputs
-  and four others). Hold at FF misses by 7.9 ps at one crossing's capture
-  register, and detailed routing left 3 markers (`Rect Only` on M4) on the
-  clock trunk's east feed at the west strip's edge, which fail sign-off's
-  routing check. Setup, DRC deck, LVS, IR drop, clocks, crossings, power,
-  the benches, gate-level simulation and mutants pass.
-- The tile fills 58.7% of its core (60.8% in `signoff_08`): each
-  feedthrough is now two buffers of its own (97 to 111 ps at SS against
-  171 to 189), and its scan chains are stitched again in the order of the
-  clock tree's leaves, which took its hold buffers from 1,567 to 362. Of
-  the run's own checks, floorplan, Vt share, stage balance, scan flush,
-  four-state reset and the clock report pass; flat timing fails hold at
-  FF by 7.9 ps on the same crossing and by up to 1.2 ps at one scan input
-  inside four tiles (figures in the record).
+- Run `signoff_11` (`make signoff` in a clean clone, tile at commit
+  `5b8b2d4`, top at `0cc526a`; record `runs/signoff_11.rst`) is the latest
+  and holds the best top: `SIGNOFF PASS ddc_tile` and `SIGNOFF OPEN
+  ddc_top` (every miss on the pending list). The tile holds its scan and reset inputs with a least input
+  delay of 0 (hold +4.2 ps at FF). The top passes setup at every corner
+  (+35.3 ps), port skew, routing (0 markers), the DRC deck, LVS, IR drop, power,
+  crossings, the benches, gate-level simulation and mutants. It misses
+  hold by 10.8 ps at SS at 12 input registers of `cap_data`, clock slew at
+  TT by 2.1 ps at 4 pins of the captured queue, and slew at 25 pins (worst
+  424.7 ps, 16 of them column data of tiles 3 and 7).
+- The top's LEF leaves the monitor keep-out free on M1 to M4, and shows
+  only the supply grid over it on M5 to M9 (`make check-keepout-lef`).
+- Of the run's own checks, floorplan, keep-out LEF, Vt share, stage
+  balance, four-state reset, the clock report and the scan flush of every
+  chain pass; flat timing misses hold by 6.4 ps at SS on the same
+  `cap_data` registers, and passes every path inside the tiles.
+- Run `signoff_10` (commit `935186d`) thinned the M6 tracks over the tiles
+  and was a step back (148 slew pins, hold -173.9 ps behind a detoured east
+  clock feed). Run `signoff_09` (commit `bbf6689`) held the best top before
+  run `signoff_11`: setup +20.5 ps, hold -7.9 ps at FF, 27 slew pins.
 - Release 1.0 rests on run `signoff_07`: `SIGNOFF PASS ddc_tile`,
   `SIGNOFF OPEN ddc_top` with 328 slew pins open, and flat timing missing
   hold at FF by 7.5 ps at 24 scan inputs inside tiles 1 and 5.
@@ -67,33 +60,32 @@ slew, review C11).
 Every open item, with its figure, is in `signoff/pending`.
 
 The table below gives each target of the specification against its
-measured figure, with the run that gave it. The top's figures are those
-of run `signoff_09`, its best; those of run `signoff_10` (commit `935186d`)
-are in its record. Run `signoff_09` is at commit
-`bbf6689`, run `signoff_08` at commit `f1ad8dd`, run `signoff_07` at commit `2aad027` (sign-off at `4698709`,
-own checks at `5e5a7c7`, which change no input of a flow stage), and
-`tile_route_05` at commit `6184ac4`.
+measured figure, with the run that gave it. Run `signoff_11` built the
+tile at commit `5b8b2d4` and the top at `0cc526a`, and sign-off judged
+the bench of `bf1b60d` (record `runs/signoff_11.rst`); run `signoff_07`,
+the release's, is at commit `2aad027`, and `tile_route_05` at `6184ac4`.
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +244.9 ps; top +20.5 ps, both modes, every corner | `signoff_09` (sign-off) |
-| Hold at FF | 8 ps uncertainty | tile +9.2 ps (`signoff_10`); top -7.9 ps at FF (`u_cross_east_active_threshold` bit 9, open), -168.6 ps in `signoff_10` | `signoff_09`, `signoff_10` (sign-off) |
-| Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_09` (sign-off bench) |
+| Compute clock, setup at SS | 1.0 GHz | tile +250.5 ps; top +35.3 ps, both modes, every corner | `signoff_11` (sign-off) |
+| Hold | 8 ps uncertainty | tile +4.2 ps at FF (scan and reset inputs at a least input delay of 0); top -10.8 ps at SS, -3.8 ps at FF, at 12 input registers of `cap_data` (open) | `signoff_11` (sign-off) |
+| Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_11` (sign-off bench) |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
-| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels; tile without survivors, top with four, listed in `signoff/pending` | `signoff_09` (sign-off function checks) |
-| Tile cells | 18,000 planned, 27,000 allowed | 18,291 synthesized, 19,180 placed | `signoff_09` |
-| Top cells | 30,000 planned, 45,000 allowed | 31,309 synthesized, 39,298 placed (sign-off's count of placed cells) | `signoff_09` |
-| SLVT share | <= 28% | tile 11.4%; top 0.5% | `signoff_09` (`make check-vt`) |
-| Tile utilization | 60% | 58.7% of the core without fill and taps (`make check-floorplan`; 60.8% in `signoff_08`) | `signoff_09` |
-| Die area | tile <= 5,313 um2, top <= 72,954 um2 | 5,312.8 um2; 72,953 um2 | `signoff_09` |
+| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels; top 99.7% of lines, 29 of 30 and 17 of 20 with four survivors listed in `signoff/pending`; tile 100%, no survivor | `signoff_11` (sign-off function checks) |
+| Tile cells | 18,000 planned, 27,000 allowed | 18,291 synthesized, 19,248 placed | `signoff_11` |
+| Top cells | 30,000 planned, 45,000 allowed | 31,320 synthesized, 39,644 placed (sign-off's count of placed cells) | `signoff_11` |
+| SLVT share | <= 28% | tile 11.4%; top 0.4% | `signoff_11` (`make check-vt`) |
+| Tile utilization | 60% | 58.8% of the core without fill and taps (`make check-floorplan`) | `signoff_11` |
+| Die area | tile <= 5,313 um2, top <= 72,954 um2 | 5,312.8 um2; 72,953 um2 | `signoff_11` |
 | Channels | <= 10 um | 9.99 um, every tile pin on the top's tracks | floorplan check on the top of `top_route_11` |
-| Stage balance | within 120 ps, routed tile | 49.6 ps | `signoff_09` (`make stage-slack`) |
-| Static IR drop | 0.75% tile, 1.75% top | tile 0.30%; top 1.48% (10.4 mV) | `signoff_09` |
-| Clock slew | 60 ps at TT | tile 33.0 ps; top 57.9 ps | `signoff_09` |
-| Port skew | 50 ps | tile 21.5 ps; top 25.9 ps | `signoff_09` |
-| Slew | 320 ps | tile passes; top 27 pins over at SS, worst 498.6 ps (open; 44 in `signoff_08`) | `signoff_09` |
-| DRC, LVS | no error | tile passes; top LVS passes, 3 router markers and 4 deck markers at one spot of the clock trunk (open); 0 router markers in `signoff_10`, and the deck passes on its 150 windows | `signoff_09`, `signoff_10` |
-| Flat timing (own check) | every corner, both modes | fails: setup +20.5 ps at SS, hold -7.9 ps at FF on one crossing and -1.2 ps inside tile 5 (open; +1.1 ps in `signoff_08`, -173.9 ps in `signoff_10`) | `signoff_09`, `signoff_10` (`make flat-timing`) |
+| Stage balance | within 120 ps, routed tile | 43.6 ps | `signoff_11` (`make stage-slack`) |
+| Static IR drop | 0.75% tile, 1.75% top | tile 0.25%; top 1.48% (10.4 mV) | `signoff_11` |
+| Clock slew | 60 ps at TT | tile 32.8 ps; top 62.1 ps at 4 of 6,321 pins (open) | `signoff_11` |
+| Port skew | 50 ps | tile 21.3 ps; top 25.7 ps | `signoff_11` |
+| Slew | 320 ps | tile passes; top 25 pins over at SS, worst 424.7 ps (open; 27 in `signoff_09`) | `signoff_11` |
+| DRC, LVS | no error | pass at both levels; 0 router markers at the top, and the deck passes on its 150 windows | `signoff_11` |
+| Monitor keep-out in the top's LEF | free on M1 to M4 | free on M1 to M4; M5 to M9 obstructed only at the supply grid | `signoff_11` (`make check-keepout-lef`) |
+| Flat timing (own check) | every corner, both modes | fails: setup +35.3 ps at SS, hold -6.4 ps at SS on the `cap_data` input registers, +3.6 ps at FF; every path inside the tiles passes (open) | `signoff_11` (`make flat-timing`) |
 
 ## Tools
 
