@@ -328,8 +328,12 @@ proc note {line} {
 # limit, the others ps.
 set setup_margin 10
 set hold_margin  5
-set slew_margin  10
-set cap_margin   10
+
+# Sign-off holds every register's clock pin to 60 ps of slew at TT. A clock
+# net whose registers see more than the target here has its driver moved to
+# the middle of its registers; the stage fails above the limit.
+set clock_slew_limit  60.0
+set clock_slew_target 54.0
 
 # A violation counts when its slack is below minus its tolerance (ps, or fF
 # for capacitance). Sign-off allows none, so every tolerance is 0; the
@@ -350,10 +354,19 @@ foreach check [dict keys $tolerance] {
 # (ASAP7 at size) report fast-corner hold 6 ps off when a routed block's SPEF
 # was read once for all corners. ECO_SPEF names a SPEF to read in place of
 # the stage's own extraction.
+#
+# Port budgets count from the mean clock arrival, which the SDC measures
+# when it is read, and views.tcl reads it before any parasitics: on the
+# routed top of run signoff_11 it so took as reference a register at
+# 443.7 ps at SS where sign-off, which reads the SPEF first, took one at
+# 430.3 ps, and hold at the cap_data input registers read 13.4 ps better
+# than sign-off's. The SDC is therefore read again with each SPEF.
 proc read_parasitics {spef} {
     foreach corner $::corners {
         read_spef -corner $corner $spef
     }
+    read_sdc $::env(PROJECT)/flow/$::level/$::level.sdc
+    set_propagated_clock [all_clocks]
 }
 
 # Each extraction runs in a session of its own, on a database file, because
@@ -382,20 +395,56 @@ if {[info exists ::env(ECO_SPEF)]} {
 # Violations
 # ------------------------------------------------------------------------------
 
-# Setup is judged at the slow corner and hold at the fast one, slew and
-# capacitance against the libraries' limits at every corner loaded. Each
+# Setup is judged at the slow corner and hold at every corner loaded, slew
+# and capacitance against the libraries' limits at every corner loaded. Each
 # list holds {pin slack} pairs, worst first.
-proc endpoint_violations {delay scene floor} {
-    set found {}
-    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene \
-                          -slack_max [expr {-$floor}] -sort_by_slack \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-        set slack [sta::time_sta_ui [$path_end slack]]
-        if {$slack < -$floor} {
-            lappend found [list [get_full_name [$path_end pin]] $slack]
+proc endpoint_violations {delay scenes floor} {
+    set worst [dict create]
+    foreach scene $scenes {
+        foreach path_end [find_timing_paths -path_delay $delay -scenes $scene \
+                              -slack_max [expr {-$floor}] -sort_by_slack \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            set pin   [get_full_name [$path_end pin]]
+            set slack [sta::time_sta_ui [$path_end slack]]
+            if {$slack < -$floor && (![dict exists $worst $pin] || $slack < [dict get $worst $pin])} {
+                dict set worst $pin $slack
+            }
         }
     }
-    return $found
+    set found {}
+    dict for {pin slack} $worst {
+        lappend found [list $pin $slack]
+    }
+    return [lsort -real -index 1 $found]
+}
+
+# Registers' clock pins over a slew at the typical corner, as {pin slew}
+# pairs, worst first. Sign-off judges clock slew at TT alone, and at the
+# flip-flops alone: the tiles and SRAMs, which the timer also counts as
+# registers, are left out.
+proc clock_slew_pins {limit} {
+    if {"typical" ni $::corners} {
+        error "ECO: clock slew is judged at the typical corner, which FLOW_CORNERS does not load"
+    }
+    sta::worst_slack_cmd max
+    set scenes [list [sta::find_scene typical]]
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set slew 0.0
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+            }
+        }
+        if {$slew > $limit} {
+            lappend found [list [get_full_name $pin] $slew]
+        }
+    }
+    return [lsort -real -decreasing -index 1 $found]
 }
 
 # The checks' own report is parsed, one line a pin ending in (VIOLATED)
@@ -433,7 +482,8 @@ proc list_violations {title} {
     global tolerance
     set violations [dict create \
         setup       [endpoint_violations max slow [dict get $tolerance setup]] \
-        hold        [endpoint_violations min fast [dict get $tolerance hold]] \
+        hold        [endpoint_violations min $::corners [dict get $tolerance hold]] \
+        clock_slew  [clock_slew_pins $::clock_slew_limit] \
         slew        [limit_violations slew [dict get $tolerance slew]] \
         capacitance [limit_violations capacitance [dict get $tolerance capacitance]]]
     note [format "%s: worst setup %.1f ps, worst hold %.1f ps" $title \
@@ -466,8 +516,30 @@ if {[lsort -unique [dict values $tolerance]] ne "0"} {
 }
 set before [list_violations "before"]
 
+# Clock nets to mend: those whose registers see more than the target at TT
+proc clock_leaf_nets {target} {
+    set nets [dict create]
+    foreach item [clock_slew_pins $target] {
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $item 0]]]
+        set net [$iterm getNet]
+        dict set nets [$net getName] $net
+    }
+    return $nets
+}
+set leaf_nets [clock_leaf_nets $clock_slew_target]
+if {[dict size $leaf_nets] > 0} {
+    note [format "clock nets over %.0f ps at TT: %s" $clock_slew_target [join [dict keys $leaf_nets] {, }]]
+}
+
+# The stage repairs timing and clock slew. It repairs no signal slew or
+# capacitance: on the routed top those misses lie on the long nets between
+# the strips and the tiles, where the cause is their coupling and not a
+# driver, and the stage only fails if its edits make them worse.
+set to_repair [expr {[llength [dict get $before setup]] + [llength [dict get $before hold]] +
+                     [dict size $leaf_nets]}]
+
 # With nothing to repair the routed database passes through unchanged
-if {[violation_count $before] == 0} {
+if {$to_repair == 0 && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} {
     note "nothing to repair"
     close $report
     write_db $folder/$::env(STAGE).odb
@@ -511,8 +583,41 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-if {[llength [dict get $before slew]] > 0 || [llength [dict get $before capacitance]] > 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# A clock net over the target has its driver moved to the middle of the
+# net's registers, from where its wire to each is shortest. On the routed
+# top of run signoff_11 the one such net, a leaf of the captured queue's
+# gated read clock, had its BUFx12f 40 to 67 um south of its nine registers
+# (18.7 ps at the driver, 62.1 ps at the far registers). The moved driver
+# is legalised with the new cells below, and its nets route with the edits.
+dict for {name net} $leaf_nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+            error "ECO: clock net $name also drives the macro [[$iterm getInst] getName]"
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "ECO: clock net $name has no buffer as driver to move"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set master [$driver getMaster]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2}]
+    note [format "clock net %s: driver %s moved from (%.1f, %.1f) to about (%.1f, %.1f) um, %d registers" \
+        $name [$driver getName] {*}[lmap c [$driver getLocation] {expr {$c / 1000.0}}] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $sinks]]
+    $driver setLocation $x $y
 }
 if {[llength [dict get $before setup]] > 0} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 50 -skip_buffer_removal {*}$repair_options
@@ -789,11 +894,24 @@ write_db $folder/$::env(STAGE).odb
 extract_and_read $folder/$::env(STAGE).odb eco
 set after [list_violations "after"]
 
-set left [violation_count $after]
+# Timing and clock slew must pass; signal slew and capacitance must be no
+# worse than before, in count and in worst slack
+set left [expr {[llength [dict get $after setup]] + [llength [dict get $after hold]] +
+                [llength [dict get $after clock_slew]]}]
+set worse {}
+foreach check {slew capacitance} {
+    set old [dict get $before $check]
+    set new [dict get $after $check]
+    if {[llength $new] > [llength $old] ||
+        ([llength $new] > 0 && ([llength $old] == 0 || [lindex $new 0 1] < [lindex $old 0 1] - 0.5))} {
+        lappend worse $check
+    }
+}
 set unrouted [expr {![design_is_routed]}]
 close $report
-if {$left > 0 || $markers > 0 || $unrouted || [llength $changed] > 0} {
-    puts "ECO: $left violations and $markers routing violations left, unrouted nets: $unrouted,\
+if {$left > 0 || [llength $worse] > 0 || $markers > 0 || $unrouted || [llength $changed] > 0} {
+    puts "ECO: $left timing and clock slew violations left, worse: [join $worse {, }],\
+          $markers routing violations left, unrouted nets: $unrouted,\
           untouched nets changed: [llength $changed]"
     exit 1
 }

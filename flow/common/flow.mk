@@ -221,11 +221,12 @@ ECO_ROUTE = $(OPENROAD) $(ECO_TCL)
 
 # The last timing fixes are one ECO on the routed top, in the flow's own mode:
 # func clocks with scan_enable free, so that its hold repair also covers the
-# shift paths. It routes the edited nets in a session of its own and keeps
-# every other wire. It fails while slew misses remain, and repair may not
-# touch those on the bus nets, so the default makes the final database from
-# the routed one; TOP_ECO=1 adds the ECO stage.
-TOP_ECO ?= 0
+# shift paths. It loads all three corners, since sign-off judges hold at
+# each and clock slew at TT, repairs hold and setup and moves the drivers
+# of clock nets over the clock slew target, routes the edited nets in a
+# session of its own and keeps every other wire. TOP_ECO=0 makes the final
+# database from the routed one instead.
+TOP_ECO ?= 1
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),eco,detail_route)
 
 # Global routing alone, so that a run can be judged before detailed routing
@@ -235,7 +236,7 @@ top-global-route: top-cts
 top-route: top-global-route
 	@$(call run_stage,ddc_top,detail_route,global_route)
 	@if [ "$(TOP_ECO)" = 1 ]; then \
-	    ECO_MODE=flow FLOW_CORNERS="slow fast" LEVEL=ddc_top STAGE=eco PREVIOUS=detail_route \
+	    ECO_MODE=flow FLOW_CORNERS="slow typical fast" LEVEL=ddc_top STAGE=eco PREVIOUS=detail_route \
 	    $(STAGE) ddc_top eco detail_route "$(ECO_ROUTE)" -- $(ECO_INPUTS); fi
 	@$(call run_stage,ddc_top,final,$(TOP_ROUTED))
 
