@@ -300,6 +300,30 @@ lappend lines ""
 lappend lines "Registers whose clock net a buffer or an inverter drives"
 lappend lines {*}$tree_lines
 
+# Sign-off's clock slew check reads the registers' clock pins alone, so the
+# transitions at the macros' clock pins are reported here, not judged
+lappend lines ""
+lappend lines "Transition at the macros' clock pins, the larger of rise and fall"
+lappend lines [format "%-10s %6s %9s %9s  %s" sinks pins "min ps" "max ps" "worst pin"]
+foreach group {SRAMs tiles} {
+    set values {}
+    foreach {kind pin} $macro_sinks {
+        if {$kind eq $group} {
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} {
+                lappend problems "no transition at [get_full_name $pin]"
+                continue
+            }
+            lappend values [list [get_full_name $pin] $slew]
+        }
+    }
+    if {[llength $values]} {
+        set values [lsort -real -index 1 $values]
+        lappend lines [format "%-10s %6d %9.1f %9.1f  %s" $group [llength $values] \
+            [lindex $values 0 1] [lindex $values end 1] [lindex $values end 0]]
+    }
+}
+
 puts [join $lines \n]
 if {[llength $problems]} {
     foreach problem $problems {
