@@ -31,6 +31,13 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py \
     --reference-dir $folder \
     --use-relative-paths
 
+# KLayout also reads every LEF in the DEF's folder unless told not to. The
+# top's folder holds its own abstract (ddc_top.lef and ddc_top_bloated.lef)
+# once the abstract stage has run, and streaming the top again then failed
+# on the second MACRO ddc_top; only the LEFs above are read.
+sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $folder/klayout.lyt
+grep -q '<read-lef-with-def>false</read-lef-with-def>' $folder/klayout.lyt
+
 # The SRAM models have no layout, so their cells may stay empty
 cd $folder
 GDS_ALLOW_EMPTY='fake.*' klayout -zz \
