@@ -206,6 +206,51 @@ if {[info exists ::env(ECO_EXTRACT_DB)]} {
 }
 
 # ------------------------------------------------------------------------------
+# Check session
+# ------------------------------------------------------------------------------
+
+# The router's design rule check over boxes around the routed edits, on a
+# database file in a session of its own, as sign-off's routing check runs
+# it. The routing session takes every other net as fixed special wiring,
+# and its router does not hold new wires to the corner spacing rule against
+# those: in run signoff_12's first ECO, sign-off found 8 corner spacings on
+# M2 and M3 between new wires and held ones where the router reported none.
+if {[info exists ::env(ECO_CHECK_DB)]} {
+    read_db $::env(ECO_CHECK_DB)
+    set block [ord::get_db_block]
+    $block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+    }
+    set handle [open $::env(ECO_CHECK_BOXES)]
+    set boxes [split [string trim [read $handle]] \n]
+    close $handle
+    set handle [open $::env(ECO_CHECK_REPORT).part w]
+    set markers 0
+    set count 0
+    foreach box $boxes {
+        set file $::env(ECO_CHECK_REPORT).$count
+        file delete $file
+        drt::check_drc -box $box -output_file $file -marker_name eco_$count
+        set found [[$block findMarkerCategory eco_$count] getMarkerCount]
+        if {$found > 0} {
+            set part [open $file]
+            puts -nonewline $handle [read $part]
+            close $part
+        }
+        file delete $file
+        incr markers $found
+        incr count
+    }
+    puts $handle "MARKERS $markers IN $count BOXES"
+    close $handle
+    file rename -force $::env(ECO_CHECK_REPORT).part $::env(ECO_CHECK_REPORT)
+    exit
+}
+
+# ------------------------------------------------------------------------------
 # Routing session
 # ------------------------------------------------------------------------------
 
@@ -832,25 +877,136 @@ proc marker_nets {file} {
     return $names
 }
 
+# The design rule check of the check session above, over boxes around the
+# routed nets (1 um wider, merged where they come within 20 um). It returns
+# the markers that touch a routed net, as {count nets}, where nets are the
+# signal and clock nets that those markers name.
+proc check_routed {nets round} {
+    global folder
+    set block [ord::get_db_block]
+    set boxes {}
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach shape [wire_shapes $wire] {
+            lassign [lrange $shape end-3 end] x0 y0 x1 y1
+            lappend xs $x0 $x1
+            lappend ys $y0 $y1
+        }
+        lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - 1000}] [expr {[tcl::mathfunc::min {*}$ys] - 1000}] \
+                            [expr {[tcl::mathfunc::max {*}$xs] + 1000}] [expr {[tcl::mathfunc::max {*}$ys] + 1000}]]
+    }
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set result {}
+        foreach box $boxes {
+            set joined 0
+            for {set i 0} {$i < [llength $result]} {incr i} {
+                lassign [lindex $result $i] x0 y0 x1 y1
+                lassign $box a0 b0 a1 b1
+                if {$a0 <= $x1 + 20000 && $x0 <= $a1 + 20000 && $b0 <= $y1 + 20000 && $y0 <= $b1 + 20000} {
+                    lset result $i [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
+                                         [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+                    set joined 1
+                    set merged 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend result $box
+            }
+        }
+        set boxes $result
+    }
+
+    set database $folder/eco_check.odb
+    set report   $folder/reports/eco_check_$round.rpt
+    set log      $folder/logs/eco_check_$round.log
+    write_db $database
+    set handle [open $folder/eco_check.boxes w]
+    puts $handle [join $boxes \n]
+    close $handle
+    file delete -force $report
+    if {[catch {
+        exec env ECO_CHECK_DB=$database ECO_CHECK_BOXES=$folder/eco_check.boxes ECO_CHECK_REPORT=$report \
+            openroad -exit -no_init -threads $::env(NUM_CORES) $::eco_script >& $log
+    }] || ![file exists $report]} {
+        error "ECO: the check of round $round failed, see $log"
+    }
+    file delete -force $database
+
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp {MARKERS (\d+) IN (\d+) BOXES} $text -> total count] || $count != [llength $boxes]} {
+        error "ECO: the check of round $round did not finish, see $report"
+    }
+    set found 0
+    set named [dict create]
+    foreach marker [lrange [regexp -all -inline -indices {violation type:} $text] 0 end] {
+        set from [lindex $marker 0]
+        set next [string first "violation type:" $text [expr {$from + 1}]]
+        set body [string range $text $from [expr {$next < 0 ? "end" : $next - 1}]]
+        set names [lmap {match name} [regexp -all -inline {net:(\S+)} $body] {set name}]
+        set ours 0
+        foreach name $names {
+            if {[dict exists $nets $name]} {
+                set ours 1
+            }
+        }
+        if {!$ours} {
+            continue
+        }
+        incr found
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set named $name $net
+            }
+        }
+    }
+    note [format "check %d: %d boxes, %d markers, %d of them on routed nets" $round [llength $boxes] $total $found]
+    return [list $found $named]
+}
+
 file delete -force $folder/reports/eco_drc.rpt $folder/reports/eco_drc_first.rpt
 set start [clock seconds]
 set routed $touched
 set failure ""
+set markers 0
+set checked 0
 if {[dict size $routed] > 0} {
     set failure [route_edits $routed 1]
 }
 
-# What the router leaves is mostly a new wire against a held one. The nets
-# that its report names, held ones too, are routed once more with the edits.
-set markers [expr {$failure eq "" ? [marker_count $folder/reports/eco_drc.rpt] : 0}]
-if {$markers > 0} {
-    set named [marker_nets $folder/reports/eco_drc.rpt]
-    note "route left $markers violations on [dict size $named] nets, which route again with the edits"
-    file copy -force $folder/reports/eco_drc.rpt $folder/reports/eco_drc_first.rpt
+# What the router leaves, and what the check finds against a held net, is
+# routed once more with the edits, with every net that the markers name,
+# held ones too, so that the router sees both sides; at most four rounds.
+set round 1
+while {$failure eq "" && [dict size $routed] > 0} {
+    set markers [marker_count $folder/reports/eco_drc.rpt]
+    lassign [check_routed $routed $round] checked named
+    if {$markers == 0 && $checked == 0} {
+        break
+    }
+    set named [dict merge [marker_nets $folder/reports/eco_drc.rpt] $named]
+    if {$round == 4} {
+        break
+    }
+    note "round $round left $markers router violations and $checked check markers on [dict size $named] nets, which route again with the edits"
+    if {[file exists $folder/reports/eco_drc.rpt]} {
+        file copy -force $folder/reports/eco_drc.rpt $folder/reports/eco_drc_$round.rpt
+    }
     set routed [dict merge $routed $named]
-    set failure [route_edits $routed 2]
-    set markers [expr {$failure eq "" ? [marker_count $folder/reports/eco_drc.rpt] : 0}]
+    incr round
+    set failure [route_edits $routed $round]
 }
+set markers [expr {$markers + $checked}]
 
 note "route: $markers violations left, [expr {[clock seconds] - $start}] s in all"
 foreach name [dict keys $routed] {
