@@ -426,11 +426,9 @@ check that ran and missed is marked as open. The findings are listed below.
        buffer at the far strip for each net's far tile loads (record
        ``top_trials_06``) and bus drivers moved to the channel's mouth
        (``top_trials_07``) were tried and not kept.
-     - sign-off electrical check of run ``signoff_11``: no shared tile input
+     - sign-off electrical check of run ``signoff_12``: no shared tile input
        is over the limit, 16 column data inputs of tiles 3 and 7 are
-       (324.9 to 424.7 ps; item ``ddc_top:electrical``, open; 12 in run
-       ``signoff_09``, 33 in run ``signoff_08``, 314 tile inputs in run
-       ``signoff_07``); the tile
+       (324.9 to 424.7 ps; item ``ddc_top:electrical``, open); the tile
        bench's feedthrough check; ``scripts/tile_limits_bad.sh`` in
        ``make ci``
    * - C12
@@ -444,9 +442,8 @@ check that ran and missed is marked as open. The findings are listed below.
        and ``f3b5ac1``) moved the long nets into the channel and onto M5
        in the strips and was taken out again (commit ``f826ef4``). No fix
        is in place.
-     - sign-off electrical check of run ``signoff_11``: 25 pins over at SS,
-       worst 424.7 ps (27 in run ``signoff_09``, 148 in run
-       ``signoff_10``); the coupling figures in record ``top_trials_09``,
+     - sign-off electrical check of run ``signoff_12``: 25 pins over at SS,
+       worst 424.7 ps; the coupling figures in record ``top_trials_09``,
        section 1 (item ``ddc_top:electrical``, open)
    * - C13
      - The east strip's clock comes over about 260 um of wire, and the west
@@ -461,8 +458,7 @@ check that ran and missed is marked as open. The findings are listed below.
        detailed routing (commit ``f826ef4``), since routed at minimum width
        in run ``signoff_10`` it ran 453 um and the east strip was clocked
        about 277 ps late.
-     - sign-off slack and clocks checks of run ``signoff_11`` (commit
-       ``f826ef4``'s flow): every crossing holds and the port skew passes;
-       hold misses by 10.8 ps at SS at input registers of ``cap_data``
-       only (item ``ddc_top:slack``, open); run ``signoff_10``: hold
-       -173.9 ps and port skew 142.5 ps from the detoured feed
+     - sign-off slack and clocks checks of run ``signoff_12`` (commit
+       ``f826ef4``'s flow and the top's ECO stage): every crossing holds,
+       hold passes at every corner in both modes and the port skew
+       passes

@@ -525,25 +525,20 @@ figure. The full list is kept in ``signoff/pending``.
 =================  ===================================================================  ====================
 Item               Figure                                                               Run
 =================  ===================================================================  ====================
-tile inputs        16 column data inputs of tiles 3 and 7 over the 320 ps slew limit    ``signoff_11``
+tile inputs        16 column data inputs of tiles 3 and 7 over the 320 ps slew limit    ``signoff_12``
                    at SS, 324.9 to 424.7 ps, and ``u_tile_3/scan_in[0]`` (323.0 ps);
                    the shared inputs pass through the tiles and none is over
                    (section 3.2)
-``top_slew``       8 other pins over the limit at SS, 320.7 to 367.1 ps: two crossing   ``signoff_11``
+``top_slew``       8 other pins over the limit at SS, 320.7 to 367.1 ps: two crossing   ``signoff_12``
                    capture buffers, two wire buffers, two bus repeaters' inputs, a
                    long-net driver and a far-load buffer
-``tile clocks``    the tiles' clock pins see 42 to 126 ps of transition at SS with a    ``signoff_10``
-                   driver for each tile column (72 to 158 ps in ``signoff_09``), read
-                   by a probe with sign-off's extraction; not read in ``signoff_11``
-top hold           -10.8 ps at SS, -3.8 ps at FF, at 12 input registers of              ``signoff_11``
-                   ``cap_data``, which are clocked 54 ps after the mean arrival that
-                   the port budget counts from; the crossings and the tile chains'
-                   ``scan_in`` paths pass
-clock slew         62.1 ps at TT against 60 ps at 4 read registers of the captured      ``signoff_11``
-                   queue, behind one leaf of its gated read clock
-``top_route``      the top's ECO stage routes only the edited nets and keeps every      ``top_trials_09``
-                   other wire, but fails while slew misses remain on bus nets that it
-                   may not touch, so ``make signoff`` runs without it
+``tile clocks``    the tiles' clock pins see 39.3 to 120.0 ps of transition at SS       ``signoff_12``
+                   (``make clock-report``); on each side the two far tiles share one
+                   BUFx16f over about 92 um
+port reference     the flow's stages before the top's ECO stage count the port          ``signoff_11``
+                   budgets from a reference register chosen before parasitics are
+                   read (13.4 ps late at SS); the ECO stage reads the SDC again with
+                   its SPEF and repairs hold at every corner
 views              the Liberty views hold no on-chip variation derate (section 11.3)    ``signoff_07``
 SDC                the SDC needs the sign-off installation's ``sdc.tcl``                none
 =================  ===================================================================  ====================

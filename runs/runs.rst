@@ -63,6 +63,8 @@ signoff_10      ddc_tile  sign-off     +244.5       0           +9.2      0     
 signoff_10      ddc_top   sign-off     -40.1        -347.0      -168.6    0        5,720.7
 signoff_11      ddc_tile  sign-off     +250.5       0           +4.2      0        2,930.4
 signoff_11      ddc_top   sign-off     +35.3        0           -3.8      0        5,765.4
+signoff_12      ddc_tile  sign-off     +250.5       0           +4.2      0        2,930.4
+signoff_12      ddc_top   sign-off     +35.3        0           +4.2      0        5,769.4
 ==============  ========  ===========  ===========  ==========  ========  =======  ============
 
 Global routing overflow was 0 in ``tile_route_01``, ``tile_route_02`` and
@@ -262,3 +264,17 @@ in the table is at FF; the worst corner is SS.
 ``.ci/run`` at commit ``bf1b60d``: 15 passed, 0 failed, in about 16
 minutes, beside the top's detailed routing of ``signoff_11`` on the same
 cores.
+
+``signoff_12`` takes a copy of run ``signoff_11``'s build in a clean
+clone and adds the top's ECO stage (commits ``4fff470`` and ``29092a0``):
+the SDC read again with the routed SPEF, 55 hold buffers (54 at port input
+registers, one at a crossing capture), and the captured queue's read clock
+leaf moved to the middle of its registers, every other wire kept.
+``SIGNOFF PASS ddc_tile`` (the same figures) and ``SIGNOFF OPEN ddc_top``,
+whose one open check is slew (25 pins, as before). Hold and clock slew
+pass, and every own check passes, flat timing included (hold +5.8 ps at
+FF).
+
+``make ci`` ran from a fresh clone with an empty ``HOME`` through
+``.ci/run`` at commit ``29092a0``: 15 passed, 0 failed, in about 19
+minutes, beside the deck of ``signoff_12`` on other cores.

@@ -9,9 +9,9 @@ whose residual is large for its neighbourhood. It is hardened on ASAP7 at a
 eight times, and `ddc_top`, which holds the tiles, the feeders, the eight
 lanes, the APB3 registers and all ten SRAMs.
 
-![ddc_top after routing](runs/signoff_11.png)
+![ddc_top after routing](runs/signoff_12.png)
 
-The picture shows the routed `ddc_top` of run `signoff_11`, at the frozen
+The picture shows the routed `ddc_top` of run `signoff_12`, at the frozen
 outline: the eight tiles in two rows, the SRAMs at the west and east edges,
 and the strips of top logic beside them, with its LVT, RVT and SLVT cells in
 three colours.
@@ -33,26 +33,28 @@ swath framed by its first six rows (`0cc526a`, for two faults against the
 Ulladulla-DDC Interface, sections 2 and 7, each with a bench test that
 fails without it).
 
-- Run `signoff_11` (`make signoff` in a clean clone, tile at commit
-  `5b8b2d4`, top at `0cc526a`; record `runs/signoff_11.rst`) is the latest
-  and holds the best top: `SIGNOFF PASS ddc_tile` and `SIGNOFF OPEN
-  ddc_top` (every miss on the pending list). The tile holds its scan and reset inputs with a least input
-  delay of 0 (hold +4.2 ps at FF). The top passes setup at every corner
-  (+35.3 ps), port skew, routing (0 markers), the DRC deck, LVS, IR drop, power,
-  crossings, the benches, gate-level simulation and mutants. It misses
-  hold by 10.8 ps at SS at 12 input registers of `cap_data`, clock slew at
-  TT by 2.1 ps at 4 pins of the captured queue, and slew at 25 pins (worst
-  424.7 ps, 16 of them column data of tiles 3 and 7).
+- Run `signoff_12` (record `runs/signoff_12.rst`) is the latest and
+  holds the best top: the routed databases of run `signoff_11` (tile at
+  commit `5b8b2d4`, top at `0cc526a`) with the top's ECO stage of commits
+  `4fff470` to `29092a0` added, then sign-off of both levels and the own
+  checks.
+  `SIGNOFF PASS ddc_tile` and `SIGNOFF OPEN ddc_top`, whose one open
+  check is slew at 25 pins (worst 424.7 ps, 16 of them column data of
+  tiles 3 and 7). The top passes setup (+35.3 ps) and hold at every
+  corner in both modes, clock slew at TT, port skew, routing (0
+  markers), the DRC deck, LVS, IR drop, power, crossings, the benches,
+  gate-level simulation and mutants.
+- The ECO stage (`make route`, on by default) reads the SDC again with the
+  routed parasitics, so that the port budgets count from the same
+  reference as sign-off's, repairs hold at SS, TT and FF, and moves the
+  driver of a clock net whose registers see over 54 ps at TT to the
+  middle of its registers; every other wire is kept.
 - The top's LEF leaves the monitor keep-out free on M1 to M4, and shows
   only the supply grid over it on M5 to M9 (`make check-keepout-lef`).
-- Of the run's own checks, floorplan, keep-out LEF, Vt share, stage
-  balance, four-state reset, the clock report and the scan flush of every
-  chain pass; flat timing misses hold by 6.4 ps at SS on the same
-  `cap_data` registers, and passes every path inside the tiles.
-- Run `signoff_10` (commit `935186d`) thinned the M6 tracks over the tiles
-  and was a step back (148 slew pins, hold -173.9 ps behind a detoured east
-  clock feed). Run `signoff_09` (commit `bbf6689`) held the best top before
-  run `signoff_11`: setup +20.5 ps, hold -7.9 ps at FF, 27 slew pins.
+- Every own check of the run passes: floorplan, keep-out LEF, Vt share,
+  stage balance, four-state reset, the clock report, flat timing of the
+  top with its eight tiles (hold +5.8 ps at FF) and the scan flush of
+  every chain.
 - Release 1.0 rests on run `signoff_07`: `SIGNOFF PASS ddc_tile`,
   `SIGNOFF OPEN ddc_top` with 328 slew pins open, and flat timing missing
   hold at FF by 7.5 ps at 24 scan inputs inside tiles 1 and 5.
@@ -60,32 +62,33 @@ fails without it).
 Every open item, with its figure, is in `signoff/pending`.
 
 The table below gives each target of the specification against its
-measured figure, with the run that gave it. Run `signoff_11` built the
-tile at commit `5b8b2d4` and the top at `0cc526a`, and sign-off judged
-the bench of `bf1b60d` (record `runs/signoff_11.rst`); run `signoff_07`,
+measured figure, with the run that gave it. Run `signoff_12` took the
+databases of run `signoff_11` (tile at commit `5b8b2d4`, top at
+`0cc526a`, bench of `bf1b60d`) and added the top's ECO stage of commit
+`29092a0` (record `runs/signoff_12.rst`); run `signoff_07`,
 the release's, is at commit `2aad027`, and `tile_route_05` at `6184ac4`.
 
 | Target | Specification | Measured | Source |
 |--------|---------------|----------|--------|
-| Compute clock, setup at SS | 1.0 GHz | tile +250.5 ps; top +35.3 ps, both modes, every corner | `signoff_11` (sign-off) |
-| Hold | 8 ps uncertainty | tile +4.2 ps at FF (scan and reset inputs at a least input delay of 0); top -10.8 ps at SS, -3.8 ps at FF, at 12 input registers of `cap_data` (open) | `signoff_11` (sign-off) |
-| Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_11` (sign-off bench) |
+| Compute clock, setup at SS | 1.0 GHz | tile +250.5 ps; top +35.3 ps, both modes, every corner | `signoff_12` (sign-off) |
+| Hold | 8 ps uncertainty | tile +4.2 ps at FF (scan and reset inputs at a least input delay of 0); top +6.7 ps at SS, +4.4 ps at TT, +4.2 ps at FF, both modes | `signoff_12` (sign-off) |
+| Throughput | >= 7.3 pixels per cycle | 7.31 | `signoff_12` (sign-off bench) |
 | Tile latency | 14 cycles, all tiles | 14, checked on every column | `ddc_tile_tb` |
-| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels; top 99.7% of lines, 29 of 30 and 17 of 20 with four survivors listed in `signoff/pending`; tile 100%, no survivor | `signoff_11` (sign-off function checks) |
-| Tile cells | 18,000 planned, 27,000 allowed | 18,291 synthesized, 19,248 placed | `signoff_11` |
-| Top cells | 30,000 planned, 45,000 allowed | 31,320 synthesized, 39,644 placed (sign-off's count of placed cells) | `signoff_11` |
-| SLVT share | <= 28% | tile 11.4%; top 0.4% | `signoff_11` (`make check-vt`) |
-| Tile utilization | 60% | 58.8% of the core without fill and taps (`make check-floorplan`) | `signoff_11` |
-| Die area | tile <= 5,313 um2, top <= 72,954 um2 | 5,312.8 um2; 72,953 um2 | `signoff_11` |
+| Testbenches, coverage, mutants | bit-exact; 90%; 26 of 30 and 14 of 20 | pass at both levels; top 99.7% of lines, 29 of 30 and 17 of 20 with four survivors listed in `signoff/pending`; tile 100%, no survivor | `signoff_12` (sign-off function checks) |
+| Tile cells | 18,000 planned, 27,000 allowed | 18,291 synthesized, 19,248 placed | `signoff_12` |
+| Top cells | 30,000 planned, 45,000 allowed | 31,320 synthesized, 39,699 placed and routed (the flow's final report) | `signoff_12` |
+| SLVT share | <= 28% | tile 11.4%; top 0.4% | `signoff_12` (`make check-vt`) |
+| Tile utilization | 60% | 58.8% of the core without fill and taps (`make check-floorplan`) | `signoff_12` |
+| Die area | tile <= 5,313 um2, top <= 72,954 um2 | 5,312.8 um2; 72,953 um2 | `signoff_12` |
 | Channels | <= 10 um | 9.99 um, every tile pin on the top's tracks | floorplan check on the top of `top_route_11` |
-| Stage balance | within 120 ps, routed tile | 43.6 ps | `signoff_11` (`make stage-slack`) |
-| Static IR drop | 0.75% tile, 1.75% top | tile 0.25%; top 1.48% (10.4 mV) | `signoff_11` |
-| Clock slew | 60 ps at TT | tile 32.8 ps; top 62.1 ps at 4 of 6,321 pins (open) | `signoff_11` |
-| Port skew | 50 ps | tile 21.3 ps; top 25.7 ps | `signoff_11` |
-| Slew | 320 ps | tile passes; top 25 pins over at SS, worst 424.7 ps (open; 27 in `signoff_09`) | `signoff_11` |
-| DRC, LVS | no error | pass at both levels; 0 router markers at the top, and the deck passes on its 150 windows | `signoff_11` |
-| Monitor keep-out in the top's LEF | free on M1 to M4 | free on M1 to M4; M5 to M9 obstructed only at the supply grid | `signoff_11` (`make check-keepout-lef`) |
-| Flat timing (own check) | every corner, both modes | fails: setup +35.3 ps at SS, hold -6.4 ps at SS on the `cap_data` input registers, +3.6 ps at FF; every path inside the tiles passes (open) | `signoff_11` (`make flat-timing`) |
+| Stage balance | within 120 ps, routed tile | 43.6 ps | `signoff_12` (`make stage-slack`) |
+| Static IR drop | 0.75% tile, 1.75% top | tile 0.25%; top 1.48% (10.4 mV) | `signoff_12` |
+| Clock slew | 60 ps at TT | tile 32.8 ps; top 48.1 ps | `signoff_12` |
+| Port skew | 50 ps | tile 21.3 ps; top 25.6 ps | `signoff_12` |
+| Slew | 320 ps | tile passes; top 25 pins over at SS, worst 424.7 ps (open) | `signoff_12` |
+| DRC, LVS | no error | pass at both levels; 0 router markers at the top, and the deck passes on its 150 windows | `signoff_12` |
+| Monitor keep-out in the top's LEF | free on M1 to M4 | free on M1 to M4; M5 to M9 obstructed only at the supply grid | `signoff_12` (`make check-keepout-lef`) |
+| Flat timing (own check) | every corner, both modes | passes: setup +35.3 ps at SS, hold +5.8 ps at FF, every path inside the tiles included | `signoff_12` (`make flat-timing`) |
 
 ## Tools
 
@@ -101,7 +104,7 @@ Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout
 |---------|------|
 | `make ci` | the test command (`.ci/run` calls it): function checks of both levels, the tile through global placement, early sign-off of both levels, floorplan and Vt checks |
 | `make signoff` | both levels from the checkout to GDS, `signoff` on each, then the own checks; about two and a half hours at 8 threads |
-| `make route`, `make views` | both levels to GDS; the hand-off views under `build/views`: GDS, LEF, Liberty at each corner, netlist, SPEF under each corner's name (the kit has one set of extraction rules) and the SDC of each mode; `TOP_ECO=1` adds the ECO stage on the top's routed database, off by default (`signoff/pending`, item `top_route`) |
+| `make route`, `make views` | both levels to GDS; the hand-off views under `build/views`: GDS, LEF, Liberty at each corner, netlist, SPEF under each corner's name (the kit has one set of extraction rules) and the SDC of each mode. The top's last stage before its final database is the ECO stage on the routed database (`flow/common/eco.tcl`): hold at every corner, the drivers of clock nets over 54 ps at TT, and the edited nets routed with every other wire kept; `TOP_ECO=0` leaves it out |
 | `make top-global-route` | the top to global routing alone, to judge a run before detailed routing |
 | `make tile-limits` | the tile's views with the 320 ps input transition limit that its timing model leaves out, which the top's sign-off reads (`scripts/tile_limits.py`) |
 | `make lib-vs-flat` | the top's Liberty views against flat timing of its routed database at each corner, for a few port paths (integration notes, section 11.3) |
