@@ -10,7 +10,7 @@ top, and the stages after it (final database, GDS, report, abstract,
 views); with ``eaadd1c`` the tile's GDS was streamed again, with the
 same records as before but for the library's and cells' date records.
 Sign-off ran on the tile at commit ``eaadd1c`` and on the top at commit
-``29092a0``, the top with the pending rows' texts as this record's commit
+``29092a0``, the top with the pending rows' texts as commit ``bdaca50``
 has them (the items of ``c7de7df``), both with ``--record``, 7 threads on
 cores 0 to 6, and the own checks beside it on cores 7 to 14 (logs under
 ``build/own_parallel``). It is not a release run.
